@@ -504,9 +504,10 @@ A slice can take one command per cycle while it has room.
      - program
      - Copies the shadow program into the active program.
 
-The first build row or build end after any other command, or after reset,
-starts a new table: the row count and the overflow flag restart and
-``bucket_hash`` is latched. The walk order of a chain is from the newest row
+A build row or build end that does not follow a build row starts a new
+table: the row count and the overflow flag restart and ``bucket_hash`` is
+latched. So every build batch, including one that sent the slice nothing but
+its build end, makes a new table, and the table is closed by its build end. The walk order of a chain is from the newest row
 to the oldest.
 
 Results
@@ -532,6 +533,8 @@ shadow program. Word 0 is the control word in the format of ``CONTROL``, words
 1 to 8 are slots 0 to 7 in the format of ``SLOT0``, and words 9 to 15 are
 ignored. The shadow has no effect until a program command reaches the head of
 the queue, and the program command waits for the compare pipeline to empty.
+The spine sends a program command no earlier than the cycle after its last
+``cfg_valid``. The shadow after a reset holds the default program.
 The active program after a reset is the default program.
 
 Status

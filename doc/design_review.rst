@@ -1,0 +1,163 @@
+Gilia-HJE design review
+=======================
+
+The plan was reviewed by reading it against the statement of work. Each case
+below was worked through the plan step by step, cycle by cycle for the pipeline
+and figure by figure for the budgets, and only faults that a concrete case
+could show were kept. The plan now carries each fix. None of the covering runs
+has been made yet, so each is marked planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Covered by
+   * - R1
+     - A probe whose bucket head was empty sent no step, so no end flag reached
+       emit and its context was never freed. Outer and anti rows went missing,
+       and after ``NUM_CONTEXTS`` such probes the slice stopped taking
+       commands.
+     - serious
+     - An empty head sends one step marked empty, which skips the SRAM read,
+       forces the key compare false and carries the end flag.
+     - Top bench, ``joins`` run, and slice bench, ``join_types`` run, with
+       probes before any build and into empty buckets (planned)
+   * - R2
+     - On a two-row chain whose first row passes, a new probe took the context
+       after its last step had read the probe tuple and cleared the match flag
+       before that step reached emit. The semi row was lost and outer and anti
+       rows came out wrong.
+     - serious
+     - A context is freed when its last step leaves emit, and its match flag
+       is cleared when it is allocated.
+     - Slice bench, ``contexts`` run, back-to-back two-row chains with the
+       pool full (planned)
+   * - R3
+     - The end tag was written when the probe end reached the queue head, so
+       the last probe's results fell into the next batch. A following build
+       batch could rewrite rows that a long chain was still walking.
+     - serious
+     - A probe end retires only when every context is free and the compare
+       pipeline is empty. The end tag, a new table and a program change all
+       wait for it.
+     - Top bench and slice bench, ``long_chain`` runs, a long chain followed
+       at once by a new table and a program change (planned)
+   * - R4
+     - When a build batch folded only to slice 0, slices 1 to 3 saw only its
+       build end and went on matching the previous batch's rows.
+     - serious
+     - Every build batch starts a new table in every slice at the slice's
+       first command of the batch, row or end.
+     - Top bench, ``tables`` run, and slice bench, ``new_table`` run with a
+       build batch holding only its end (planned)
+   * - R5
+     - A commit sent straight to the slices after a probe end changed the join
+       type under probes still queued in a slice. A reload after a core reset
+       could send a half-written program.
+     - serious
+     - A commit makes a committed copy on one ``clk_reg`` edge. The spine
+       writes each slice's shadow, and a program command in the command queue
+       makes it active after the previous batch end retires.
+     - Top bench, ``commit``, ``reset_core`` and ``reset_reg`` runs
+       (planned)
+   * - R6
+     - With ``clk_reg`` divided inside the block, the register master could not
+       tell which core edges were register edges, and in the wrong phase 63 ps
+       of the 845 ps budget remained. A divider held in its own reset could
+       stop the clock that releases it.
+     - serious
+     - ``clk_reg`` comes from the chip's clock controller on its own port,
+       with rising edges aligned to ``clk``, and each reset is synchronized on
+       its own free-running clock.
+     - Top sign-off run, timing and crossing groups, with ``clk_reg`` created
+       on its port (planned)
+   * - R7
+     - The slice outline was sized from synthesis area. Scan and routing
+       growth put a 53% outline at 56 to 60% once routed.
+     - serious
+     - The outline is planned for 4,400 to 5,000 µm² of routed cells (box
+       about 135 x 216 µm) and fixed at RTL freeze from the first routed
+       slice.
+     - Utilization script on the first routed slice (planned)
+   * - R8
+     - With one feed point per 50 µm bump, the top's grid dropped 2.3 to 3.1%
+       against a 2% share, while the slice used about 0.2% of its 1%.
+     - serious
+     - The 3% is split 2.5% to the top and 0.5% to the slice, and each bump is
+       entered at its points on the M9 straps under the pad.
+     - Sign-off IR drop at both levels, and our sum of the two drops (planned)
+   * - R9
+     - With the top tree balanced at the slice clock pins, about 680
+       spine-to-slice paths missed hold by 25 to 50 ps at FF. A trunk tapped
+       from the south edge left the north port registers about 80 ps late.
+     - serious
+     - The root sits at the middle of the spine with a symmetric trunk, and
+       spine registers facing a slice are balanced to its internal arrival.
+     - Flat timing in all four placed contexts at SS and FF, and sign-off port
+       skew at the top (planned)
+   * - R10
+     - A second commit overwrote a slice's shadow program before that slice
+       had taken the first program command, so a short probe batch ran with
+       two programs across the slices.
+     - serious
+     - A delivery starts only after every slice has taken the previous program
+       command, and no batch opens while a committed program waits for
+       delivery.
+     - Top bench, ``commit`` run (planned)
+   * - M1
+     - The kit's fakeram models OR a write into the old word and drive X when
+       not enabled, so a reused directory reads wrong.
+     - minor
+     - Our own models of all four macros, with a plain write.
+     - Both benches run on those models, and the top bench ``tables`` run
+       reuses a directory (planned)
+   * - M2
+     - Clearing the directory for every table stopped build intake for 256
+       cycles.
+     - minor
+     - A 5-bit table number in each head, with a full clear after reset and
+       when the number wraps.
+     - Top bench, ``tables`` run with 33 build batches in a row, and slice
+       bench, ``table_wrap`` run (planned)
+   * - M3
+     - A commit of ``bucket_hash`` between a build batch and its probes would
+       make the probes miss once the ECO is in.
+     - minor
+     - ``bucket_hash`` is latched when a table starts.
+     - Top bench, ``tables`` run (planned)
+   * - M4
+     - A counter in the ``clk_reg`` domain can miss an event that lasts one
+       ``clk`` cycle.
+     - minor
+     - Counters count in ``clk``, and a read captures the count on the
+       register port's edge.
+     - Top bench, ``long_chain`` run with rows past 1,024 in one slice, and
+       ``registers`` run with counters read in traffic (planned)
+   * - M5
+     - The program reload after a core reset could be lost while a slice was
+       still in reset.
+     - minor
+     - The spine reloads only after all four slices report idle.
+     - Top bench, ``reset_core`` run with an access in the first cycle after
+       the reset ends (planned)
+   * - M6
+     - A ready output with a synchronous reset stays high until the next edge
+       after the reset asserts.
+     - minor
+     - Ready and valid outputs are gated by the asynchronously asserted reset.
+     - Top bench, ``reset_core`` and ``reset_sweep`` runs (planned)
+   * - M7
+     - ``m_axis_result_tready`` had no input delay.
+     - minor
+     - It takes the result interface's 470 ps.
+     - Sign-off port delay check at the top (planned)
+   * - M8
+     - With a minimum input delay of 0, port registers had about 10 ps of hold
+       room at FF.
+     - minor
+     - Hold delay cells are allowed between a pin and its register.
+     - Sign-off hold at FF on the port paths (planned)

@@ -1,0 +1,793 @@
+Gilia-HJE plan
+==============
+
+Gilia-HJE is a hash-join engine for one LPDDR5X-8533 x16 memory channel, built
+in ASAP7 at 1.066 GHz. Build tuples fill a hash table spread over four slices,
+and probe tuples walk the chains of that table. Each key match is tested
+against a small predicate program, and the pairs that pass leave on a 256-bit
+result stream at up to one per cycle. The ports, registers and their ordering
+rules are in the interface specification.
+
+The design has two levels. The slice is hardened once and placed four times.
+
+.. list-table:: Levels
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Contents
+     - Planned cells
+   * - top
+     - ``hje_top``
+     - 1
+     - the spine: ingress, fold, dispatch, result FIFOs, merge, register file,
+       program delivery, reset synchronizers
+     - 14,000
+   * - slice
+     - ``hje_slice``
+     - ``u_slice0`` to ``u_slice3``
+     - command queue, build unit, bucket index, probe contexts, chain walker,
+       compare pipeline, predicate slots, result emit, slice configuration
+     - 24,000 each
+
+Four slices and the spine make the planned 110,000 cells. ``u_slice0``
+(south-west) and ``u_slice1`` (north-west) are placed MY, and ``u_slice2``
+(south-east) and ``u_slice3`` (north-east) are placed R0. The fold numbers the
+slices in the same order.
+
+The number of probe contexts, ``NUM_CONTEXTS`` on ``hje_slice``, moves the
+slice size more than anything else. It is planned at 8 and may be set from 4 to
+12. We set it once, after the first synthesis, to the value that brings the
+slice nearest 24,000 cells, and we change the default in the module rather
+than override it at the instances. The chosen value is to be measured.
+
+Data flow
+---------
+
+Ingress and fold
+~~~~~~~~~~~~~~~~
+
+Each stream input is registered next to its pin. Behind each input port sits a
+two-entry buffer, because ``tready`` is driven from a register and a transfer
+may already be on its way when it falls. That buffer is why the other port can
+take up to two transfers while a batch is open. The ingress opens one batch at
+a time, gives the build port the first pick when both offer a first transfer,
+and then reads only the open batch's stream until its ``tlast``.
+
+The fold XORs the sixteen 2-bit fields of the key into a slice number from 0 to
+3. A build row and a probe with the same key therefore always meet in the same
+slice.
+
+Dispatch and command queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The dispatch has its own command register for each slice, placed beside that
+slice's command pins, and sends a command only while it holds a credit for that
+slice. Each slice keeps an in-order queue of 8 commands and returns a credit as
+each command leaves it. The credit loop is about four cycles long (command
+register, slice queue, ``cmd_credit`` register, spine counter), so 8 slots let
+a slice take one command per cycle. When the target slice has no credit the
+ingress stalls. A batch end is sent to all four slices after the last tuple of
+the batch, so each slice sees each batch even when it gets no tuple of it.
+
+Build insert
+~~~~~~~~~~~~
+
+A build batch makes a new table in all four slices. A slice starts the table at
+its first command of the batch, whether that is a row or the build end, and at
+that point clears its free-row counter and overflow flag and latches
+``bucket_hash``. Each row is written at the next free row number, 0 to 1,023,
+in arrival order. Past 1,024 rows a slice drops the row and pulses
+``sts_overflow``, and the spine counts the drop.
+
+The bucket is ``key[9:0]``. The directory word is ``bucket[9:2]``, and
+``bucket[1:0]`` picks one of the four 16-bit heads in that 64-bit word. A head
+holds a valid bit, a 10-bit row number and a 5-bit table number. A head whose
+table number is not the current one reads as empty, so a new table needs no
+clear. We clear the whole directory (256 writes) only after reset and when the
+table number wraps, which is every 32 tables.
+
+An insert reads the directory word in one cycle. In the next cycle it writes
+the word back with the new head, writes the old head into the link store at
+the new row and writes the tuple into the entry store. The single-port
+directory therefore takes one insert every two cycles in each slice. Four
+slices keep up with one row per cycle when the keys spread, and a batch that
+folds entirely into one slice runs at half rate. A build end retires once the
+last insert has written its directory word.
+
+Probe lookup and chain walk
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A probe takes a free context, which clears the context's match flag, and reads
+its directory word. The head for its bucket goes into the context. An empty
+head still sends one step down the pipeline, marked empty. That step skips
+the SRAM read, forces the key compare false and carries the end flag, so the
+context finishes in the same way as any other.
+
+Each cycle the chain walker picks one ready context with a registered one-hot
+select and reads the entry row and the link word at the context's row from the
+bank that ``row[9:8]`` selects. The link word is registered when it arrives,
+and the context's next read starts in the following cycle through the context
+select and the bank decode. This loop is the critical path of the slice, so the
+walker sits beside the link and entry address pins. A chain is walked from the
+newest row to the oldest. A context reads at most once in two cycles, so the
+walker needs at least two ready contexts to start a read in each cycle, and we
+plan for four.
+
+Compare pipeline and emit
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A step runs through bank select, key compare, the sixteen operand muxes, the
+eight comparators and the AND of the enabled slots. The bank select registers
+the 128-bit build row in two copies, each driving eight of the operand muxes,
+because a single copy would have to fan out to all sixteen. The operand selects
+are registered one-hot. Each slot has two muxes, each picking one of the eight
+32-bit fields of the build row and the probe tuple, and a signed comparator
+for =, !=, <, <=, > and >=.
+
+A passing pair sets the context's match flag. Its result row goes to emit for
+the inner and outer joins. The last step of a context carries the end flag, so
+emit decides the null row of an outer, semi or anti join with the match flag
+complete. A context is freed only when its last step leaves emit.
+
+A probe end retires only when every context is free and the compare pipeline
+is empty. The slice then sends its end tag. No result of a batch can follow
+its end tag, and no table or program changes while a chain is still being
+walked.
+
+Result FIFOs and merge
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each slice sends results, with credits, into its own FIFO in the notch beside
+it. A FIFO holds 64 entries of 256 bits in four ``fakeregfile_64x64`` macros
+side by side, plus a 64-entry flop array for the null flag and the end tag.
+The slice starts with 64 credits, one per entry, and the spine returns one
+when the merge reads an entry. An entry becomes readable only in the cycle after
+its write, because the macro returns the old word when a read and a write of
+the same word meet on one edge.
+
+The merge reads the four FIFOs round robin, one result per cycle. Once all four
+heads hold end tags it removes them and sends the end-of-batch transfer. The
+output stage holds two entries, so that ``m_axis_result_tready`` can be
+registered at its pin and the outputs still come straight from a register.
+
+Register file and program delivery
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register file runs on ``clk_reg`` and holds the working program (join type
+and eight slot programs), the commit register, the status and the counter
+reads. A commit copies the working program into the committed program on one
+``clk_reg`` edge and marks a delivery pending.
+
+The spine starts a delivery only when no batch is open at the ingress and every
+slice has taken the previous program command. While a delivery is pending or in
+progress no batch opens. The spine writes the nine program words (the control
+word and eight slots) into the shadow of each slice over ``cfg``, all four
+slices at once, and then sends a program command through each command queue. A slice
+copies its shadow into its active program when that command reaches the head
+of its queue and the compare pipeline is empty, which is after the previous
+batch end has retired. Since no batch opens during a delivery, the program
+command is the last one the spine sent to the slice, so the slice has taken it
+once all of its credits are back. ``STATUS.program_pending`` is high from the
+commit until then. A register reset makes the default program the committed
+one, and the spine delivers it like a commit.
+
+The event counters (build tuples, probe tuples, results and dropped rows) count
+in the ``clk`` domain. A read captures the counter in a ``clk_reg`` register on
+the edge of the read. ``bucket_hash`` is stored, read back and carried to the
+program in each slice, where it has no effect until the ECO.
+
+Slice pipeline
+--------------
+
+The table follows a one-entry probe taken into an empty queue, cycle by cycle,
+from ``cmd_valid`` to ``res_valid`` at the slice ports.
+
+.. list-table:: Probe latency, one-entry chain, no contention
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - command
+     - ``cmd_valid`` is high, and the command is captured in the port register
+   * - 1
+     - directory read
+     - the probe takes a context, and the key register drives the bucket index
+       and the directory address
+   * - 2
+     - head
+     - the directory word arrives, and the head of the bucket is checked
+       against the table number and registered in the context
+   * - 3
+     - walker read
+     - the walker picks the context and reads the entry and link banks, or
+       sends an empty step
+   * - 4
+     - row and link
+     - bank select, then the row is registered in two copies and the link word
+       in the context
+   * - 5
+     - operand select
+     - key compare and the sixteen operand muxes
+   * - 6
+     - comparators
+     - eight signed comparators
+   * - 7
+     - emit
+     - AND of the enabled slots, match flag and join type, into the emit
+       register
+   * - 8
+     - output
+     - ``res_valid`` and ``res_data`` from the output register
+
+The plan's latency is 8 cycles against the specification's 11, so three cycles
+are held in reserve for stages that timing closure may need. The measured
+figure is to be filled from the slice testbench's ``latency`` run
+(``probe_latency_cycles``).
+
+With four or more ready contexts and credits in hand, the slice walks one chain
+step and emits one candidate pair per cycle.
+
+Memories
+--------
+
+Each macro sits behind a wrapper. The behavioural models in the kit do not serve,
+because the fakeram models OR each write into the old word and drive X when not
+enabled, and the ``fakeregfile_64x64`` model has the wrong ports. We use our
+own model of each macro with the LEF's pins, a plain write, and read data valid
+in the cycle after the read. The design never uses read data outside that
+cycle.
+
+.. list-table:: SRAM macros
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Wrapper
+     - Per slice
+     - Total
+     - Size (µm)
+     - Area each (µm²)
+     - Power each (mW)
+     - Power total (mW)
+   * - entry store
+     - ``fakeram_256x128``
+     - ``hje_sram_256x128``
+     - 4
+     - 16
+     - 16.72 x 84.0
+     - 1,404.5
+     - 3.0
+     - 48.0
+   * - bucket directory
+     - ``fakeram_256x64``
+     - ``hje_sram_256x64``
+     - 1
+     - 4
+     - 16.72 x 42.0
+     - 702.2
+     - 2.0
+     - 8.0
+   * - link store
+     - ``fakeram7_256x32``
+     - ``hje_sram_256x32``
+     - 4
+     - 16
+     - 8.36 x 42.0
+     - 351.1
+     - 1.2
+     - 19.2
+   * - result FIFO
+     - ``fakeregfile_64x64``
+     - ``hje_regfile_64x64``
+     - (top, 4 per slice)
+     - 16
+     - 8.36 x 28.0
+     - 234.1
+     - 0.9
+     - 14.4
+
+That is 52 macros. Each slice holds 7,724.6 µm² of macros and draws 18.8 mW in
+them at full rate, and the whole design draws 89.6 mW in SRAM. The power
+figures are estimates at full rate, and so is any timing figure that involves
+a macro, because all four macro views are typical-only. Sign-off derates them
+by 10% and adds the estimated power to each instance.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice is sized from its macros and its routed cells.
+
+.. list-table:: Slice sizing
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Derivation
+   * - macro area
+     - 7,724 µm²
+     - 4 x 1,404.5 + 702.2 + 4 x 351.1
+   * - cells after synthesis
+     - 3,600 µm²
+     - 24,000 cells at about 0.15 µm²
+   * - routed cells
+     - 4,400 to 5,000 µm²
+     - scan adds about 12%, and the tree, hold buffers on the 794 SRAM inputs
+       and repair add 8 to 24%
+   * - area at 53%
+     - 22,900 to 24,000 µm²
+     - (7,724 + routed cells) / 0.53
+   * - L outline
+     - 23,400 µm²
+     - 135 x 216 µm box less the 60 x 96 µm notch
+   * - utilization
+     - 52 to 54%
+     - 53% at 4,700 µm² of routed cells
+   * - notch share
+     - 19.8%
+     - 5,760 / 29,160
+
+The 794 SRAM inputs are the address, enable, write and data pins of the nine
+macros (4 x 138 + 74 + 4 x 42). A box 1.6 times taller than wide with one fifth
+cut away has an area of 1.28 w², so 23,400 µm² gives w = 135 µm and a height of
+216 µm. The notch keeps the box's proportions at √0.2 of its size, which gives
+60 x 96 µm. We fix the outline at RTL freeze from the first routed slice, not
+from synthesis.
+
+In R0 the spine is to the west and the notch is the north-west corner, so the
+L covers the west edge from 0 to 120 µm and the full height east of 60 µm. The
+slice routes on M1 to M6, and its supply pins are its M6 straps.
+
+All pins sit on the boundary that faces the spine. Command, configuration,
+status, scan and reset pins are on the west edge below the notch. ``clk`` is at
+the middle of the west edge, 108 µm up, which is 12 µm below the notch. That
+height makes the top's clock trunk symmetric (see Clocking). The result pins and
+``res_credit`` face the notch along its south edge, with the emit register just
+inside them.
+
+The macros sit on the far side from the spine with their pin edges facing the
+logic. The kit's macros have all pins on one long edge, read data at the bottom
+and address and control at the top.
+
+.. list-table:: Macro arrangement in R0, from the east edge
+   :header-rows: 1
+
+   * - Group
+     - Width (µm)
+     - Orientation
+     - Pin edge faces
+   * - entry banks 2 and 3, one column
+     - 16.72
+     - R0
+     - west, into the channel
+   * - read-mux channel
+     - 12
+     -
+     -
+   * - entry banks 0 and 1, one column
+     - 16.72
+     - MY
+     - east, into the channel
+   * - link banks 0 to 3 in one column, directory at its south end
+     - 16.72
+     - R0
+     - west, to the walker and the bucket index
+
+Each entry column is two banks tall (168 µm). The link column holds the
+directory at its south end and the four link banks above it, flush with the
+directory's west edge, which fills 210 of the 216 µm. With 2 µm halos the
+macros take about 68 µm of the 135 µm width, and the logic has the rest west of
+them. The bank read mux sits in the channel, so the four 128-bit read buses
+meet there and only one crosses west. The walker sits west of the link column,
+and the bucket index sits beside the directory's address pins with free room
+for the ECO.
+
+The edge below the notch is only 120 µm tall, so the second link bank from the
+south stands level with the notch corner, about 10 µm east of it. We keep the
+result path out of that strip and put the emit register west of the corner,
+along the notch's south edge, so that the link bank's pins and the result pins
+do not compete for the same tracks.
+
+The tools place and check a hardened block by its bounding box, but the slice
+is an L. The top therefore cuts its rows to the L outlines, places the FIFO
+macros in the notches by script, and checks each top instance against the L
+outlines itself.
+
+Top
+~~~
+
+The top is two slice columns with the spine between them, and its size follows
+from the slice.
+
+.. list-table:: Top sizing
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Derivation
+   * - width
+     - 305 µm
+     - 135 + 35 (spine) + 135
+   * - height
+     - 442 µm
+     - 216 + 10 (channel) + 216
+   * - die area
+     - 134,810 µm²
+     - 305 x 442
+   * - top macro area
+     - 3,745 µm²
+     - 16 x 234.1
+
+.. list-table:: Slice placement (lower-left corner of each bounding box)
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - Origin (µm)
+     - Notch (µm)
+   * - ``u_slice0``
+     - MY
+     - 0, 0
+     - x 75 to 135, y 120 to 216
+   * - ``u_slice1``
+     - MY
+     - 0, 226
+     - x 75 to 135, y 346 to 442
+   * - ``u_slice2``
+     - R0
+     - 170, 0
+     - x 170 to 230, y 120 to 216
+   * - ``u_slice3``
+     - R0
+     - 170, 226
+     - x 170 to 230, y 346 to 442
+
+The figures here leave out the 1 µm margin that the flow keeps at the die edge,
+which shifts every slice by 1 µm. The spine runs up the middle from x 135 to
+170 µm, within the 24 to 40 µm that
+the floorplan allows, and the only other gap is the 10 µm channel between the
+lower and upper slices. All four notches face the spine. The lower notches hold
+their slices' FIFOs and a pipeline register on the way north. The upper
+notches and the spine between them hold the upper FIFOs, the merge and the
+output register. The four macros of a FIFO stand in two pairs whose pin edges
+face each other across a routing gap, about 50 x 28 µm in all. About 2,500 µm²
+of routed top cells go into about 34,800 µm² of spine and notches, so the top
+is limited by wiring and pins rather than by area.
+
+Build, probe, register, scan, clock and reset pins are on the south edge, and
+the result pins are on the north edge. The slices reach both edges, so the 382
+south pins share the spine's 35 µm. We spread them over M3, M5 and M7, which
+leaves at least four tracks per pin on each layer. The 292 north pins have the
+155 µm from x 75 to 230 µm. Top signals route on M1 to M7.
+
+Power is on M8 and M9 over the whole die. Each rail is fed at bump sites on a
+50 µm grid, six columns by nine rows per rail, with the ground sites 25 µm east
+of the supply sites. Each bump is entered as a sign-off power source at the
+points of the M9 straps under its pad. The top drops to the slices' M6 straps
+through M7 vias, and its own rows in the spine and notches get rails and straps
+of their own up to M6.
+
+Clocking
+--------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Used by
+   * - ``clk``
+     - ``clk``
+     - 0.938 ns (1.066 GHz)
+     - everything but the register file
+   * - ``clk_reg``
+     - ``clk_reg``
+     - 1.876 ns (533 MHz)
+     - AXI4-Lite port, register file, committed program
+
+The chip's clock controller divides ``clk`` by two to make ``clk_reg``, and
+both reach our pins with their rising edges aligned. The SDC creates both
+clocks on their ports and sign-off treats them as related clocks with a fixed
+phase, so nothing is asynchronous. A path between the two domains is timed in
+one core period in either direction. These paths are the program delivery, the
+status and the counter reads. In scan shift both clocks run at 200 MHz in
+phase.
+
+The top's clock enters at the south edge of the spine and runs to a root at
+the middle of the spine, in the channel between the lower and upper slices
+(at about x 152, y 221 µm). A double-width, double-spaced trunk runs the same
+distance up and down from there. The slice clock pins are at 108 and 334 µm,
+113 µm either side of the root, and the south and north port groups are 221 µm
+either side. The slice clock pin lies at the same height in both orientations.
+
+A spine register that talks to a slice is balanced to that slice's internal
+register arrival at each corner, not to its clock pin, because the slice
+registers sit a whole slice insertion delay behind the pin. Flat timing keeps
+5 ps more hold margin than the slice alone. ``clk_reg`` has its own tree from
+its own pin beside ``clk``, and its latency is matched to the ``clk`` tree by
+a delay at its root, because the tree builder balances each clock alone.
+
+The slice builds its own tree from its clock pin, and the SRAM clock pins hang
+on the register tree rather than on a separate macro tree. Clock gates are RTL
+instances of ``hje_clock_gate``, a wrapper around the kit's integrated clock
+gate, on each register group that has an enable, with the test enable on
+``scan_en``.
+
+Resets
+------
+
+The two resets, their minimum lengths and what each does alone are specified in
+the interface specification, Resets. Both are asserted asynchronously and
+released through a two-stage synchronizer (``hje_reset_sync``) on their own
+free-running clock. All other registers use a synchronous reset, because the kit
+has no scan flop with an asynchronous reset. The slice gets a registered,
+synchronous ``rst_n`` from the spine.
+
+Each ready and valid output is gated by the asynchronously asserted output of
+the synchronizer, so no port takes a transfer from the moment a reset asserts.
+After a core reset each slice clears its directory, the spine waits until all
+four slices report idle, delivers the committed program, and only then raises
+``tready``. That takes about 280 cycles (2 to synchronize, 1 for the slice
+reset register, about 260 for the clear, 2 for the idle report, 9 for the
+program words, about 4 for the program command and 1 for the ready register),
+against the specification's 400.
+
+Test
+----
+
+Every register except those in the reset synchronizers is a scan flop. In
+``scan_mode`` the reset ports drive the internal resets directly, past the
+synchronizers. The slice has four scan chains. The top has eight chains at its
+ports. Seven of them each pass through a spine segment and two or three of the
+sixteen slice chains, and the eighth holds the ``clk_reg`` registers alone, so
+no chain mixes clocks. We give the five chains with two slice chains the longer
+spine segments to even out the lengths. Chains are stitched by placement, with
+a lockup latch wherever a chain passes between a slice and the spine. The
+chain lengths are to be measured.
+
+Timing
+------
+
+Timing is closed at SS, 0.63 V, 100 °C for setup and at SS and FF for hold, with
+30 ps of setup and 10 ps of hold uncertainty and 5% OCV on cells and nets.
+
+.. list-table:: Top port delays (ps)
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Input delay
+     - Output delay
+   * - build and probe streams
+     - ``clk``
+     - 375
+     - 375
+   * - result stream, ``tready`` included
+     - ``clk``
+     - 470
+     - 470
+   * - AXI4-Lite
+     - ``clk_reg``
+     - 845
+     - 845
+   * - every port in scan shift
+     - both
+     - 1,250
+     - 1,250
+
+Minimum delays are 0. Each input is registered next to its pin, with only
+buffers or hold delay cells between, and each output comes straight from a
+register through at most the reset gate and a buffer. The tightest input path
+is the result ``tready``, which has 938 − 470 − 30 = 438 ps for the wire to its
+register.
+
+Each signal that crosses a slice edge runs from a register to a register with
+at most buffers between. We start the slice port budgets at 60% of the
+period outside the slice, because the outside part holds the spine register's
+clock-to-output and the top wire to the slice pin, while the inside part holds
+only a buffer and the slice register.
+
+.. list-table:: Slice port budgets
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Derivation
+   * - outside the slice
+     - 563 ps
+     - 0.6 x 938, set as input and output delay on every slice port
+   * - inside the slice
+     - 375 ps
+     - 938 − 563, for the pin buffer and the register, uncertainty included
+
+Both sides count from the mean clock arrival at the slice registers, which is
+what the top's tree is balanced to. The budgets are reset from the placed top
+at the first full pass. Flat timing across both levels, in all four placed
+contexts, is our own check.
+
+Cells are regular threshold by default. Timing repair may use the low and
+super-low threshold cells, but super-low (SLVT) cells must stay at or below 32%
+of the cells at each level.
+
+IR drop
+-------
+
+The specification allows 3% static drop per rail, which is 21 mV at the
+typical corner's 0.7 V. The slice and top drops add, so we split the budget.
+
+.. list-table:: IR drop budget
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - At 0.7 V
+   * - top
+     - 2.5%
+     - 17.5 mV
+   * - slice
+     - 0.5%
+     - 3.5 mV
+
+The SRAMs alone draw 18.8 mW in each slice, about 0.8 W/mm² over the L. The
+slice's own grid is short, from its M6 straps down to its cells and macros, so
+almost all of the drop is in the top's grid between the bumps and the slice
+straps. Sign-off measures each level against its share, and our own check adds
+the two drops.
+
+ECO
+---
+
+After the first clean sign-off the bucket becomes a CRC-32 fold of the whole
+key, selected by ``bucket_hash``. It replaces the function inside
+``hje_bucket_index``, whose input is the key register that drives the
+directory address for both inserts and lookups. Since ``bucket_hash`` is
+latched when a table starts, builds and probes of one table always use the same
+function. Outline, pins and macro placement stay fixed, and the change may add,
+remove or move at most 3% of the cell instances in the slice.
+
+Before the ECO the path from the key register to the directory address pins
+must keep at least 250 ps of setup slack, and the area beside those pins stays
+below 50% density. We checked that margin with a trial synthesis of the fold
+alone at SS, with the ten low bits of a CRC-32 of the key (IEEE polynomial)
+standing in for the fold.
+Unplaced and without wires, it is about 130 cells and five XOR levels plus the
+select, and its logic takes 245 ps in regular and 183 ps in low threshold cells.
+The 250 ps therefore holds a low-threshold fold with about 65 ps for wires, and
+the 130 cells are about 0.6% of a 24,000-cell slice.
+
+The ECO is a patch in ``eco/`` applied to a copy of the RTL and a script on the
+routed slice database. It must close in all four placed contexts and in flat
+timing, and it has its own sign-off configuration with the same limits.
+
+Verification
+------------
+
+The specification and a Python reference model come first. The model takes
+batches and programs and gives the results of each batch, and it writes the
+cases that the slice testbench replays. The top testbench carries its own
+reference, written from the specification. Both testbenches are self-checking
+and compare results as a multiset per batch, because the order inside a batch
+is free.
+
+.. list-table:: Top testbench runs
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``workload``
+     - one-entry chains with all slots passing, sustained. It prints
+       ``FIGURE probe_rate_pct`` (probes accepted per 100 cycles over a steady
+       window) and gives the activity for power.
+   * - ``joins``
+     - all join types and operators, probes before any build, empty buckets
+       and short chains
+   * - ``long_chain``
+     - a long chain at a batch end, followed at once by a build batch and a
+       commit, and rows past 1,024 in one slice
+   * - ``tables``
+     - build batches that fold to one slice, a reused directory, 33 build
+       batches in a row, and ``bucket_hash``
+   * - ``commit``
+     - commits against open batches and queued probes, and a second commit
+       while a slice still holds the program command of the first
+   * - ``ingress``
+     - batch order at the ingress, and the port that waits
+   * - ``registers``
+     - the register map, access orders, a write before a read, and counters
+       read in traffic
+   * - ``reset_core``, ``reset_reg``, ``reset_both``
+     - each reset alone and both together, in traffic and from a random start,
+       with an access in the first cycle after the reset ends
+   * - ``reset_sweep``
+     - a reset asserted in each cycle of a commit and of a counter read
+   * - ``random``
+     - random traffic, commits and back-pressure
+
+.. list-table:: Slice testbench runs
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``latency``
+     - a one-entry probe into an empty queue. It prints
+       ``FIGURE probe_latency_cycles``.
+   * - ``chain_step``
+     - long chains with four or more ready contexts. It prints
+       ``FIGURE chain_step_pct`` (results per 100 cycles).
+   * - ``join_types``
+     - all join types and operators, probes before any build, duplicate rows,
+       bucket collisions and negative keys
+   * - ``contexts``
+     - back-to-back probes on two-row chains with the context pool full
+   * - ``long_chain``
+     - a long chain last in its batch, then a new table and a new program at
+       once, with results held back
+   * - ``new_table``
+     - a build batch holding only its end, and two build batches with no probe
+       between them
+   * - ``table_wrap``
+     - the table number wrapping, with probes between tables
+   * - ``overflow``
+     - rows past 1,024 that share buckets with stored rows
+   * - ``credits``
+     - command and result credits at their limits
+   * - ``random``
+     - random programs and traffic
+   * - ``reset``
+     - a reset with work in the queue, the contexts and the result port, one
+       in the middle of a build batch, and one before the directory clear ends
+
+The sign-off limits ask for at least 95 in ``probe_rate_pct`` and
+``chain_step_pct`` and at most 11 in ``probe_latency_cycles``. Our own scripts
+also run a scan shift simulation through every chain and a short four-state
+simulation in which no control output is unknown after reset.
+
+Figures to be measured
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Plan
+     - Measured
+   * - slice cells
+     - 24,000
+     - to be measured
+   * - top cells
+     - 14,000
+     - to be measured
+   * - ``NUM_CONTEXTS``
+     - 8 (4 to 12)
+     - to be measured
+   * - slice routed cell area
+     - 4,400 to 5,000 µm²
+     - to be measured
+   * - slice utilization
+     - 53%
+     - to be measured
+   * - placed WNS, slice and top
+     - 0 ps or better
+     - to be measured
+   * - directory address slack before the ECO
+     - 250 ps or more
+     - to be measured
+   * - probe latency
+     - 8 cycles (limit 11)
+     - to be measured
+   * - slice clock insertion delay, SS and FF
+     -
+     - to be measured
+   * - SLVT share, slice and top
+     - 32% at most
+     - to be measured
+   * - static IR drop, top and slice
+     - 2.5% and 0.5%
+     - to be measured

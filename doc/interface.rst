@@ -519,7 +519,14 @@ credit, and the spine pulses ``res_credit`` for each entry it frees. A result
 has ``res_valid`` high with ``res_end`` low. An end tag has ``res_valid`` and
 ``res_end`` high, ``res_null`` low and ``res_data`` zero.
 
-The slice sends at most one result per cycle. With four or more probes in
+The slice sends at most one result per cycle. Ready contexts are served in
+turn (round robin), so while several probes walk their chains each takes a step
+at least once in every ``NUM_CONTEXTS`` cycles in which steps issue. A probe's
+chain holds exactly the rows of its bucket in the current table. So with credits
+in hand and nothing else queued, a probe end sent right after a lone probe whose
+bucket holds n rows gives its end tag at most n + 20 cycles after that probe's
+``cmd_valid``, and a probe sent right after a build end sees every row of the
+build batch. With four or more probes in
 its contexts and credits in hand it sends one result per cycle on chains where
 every step passes. A probe taken into an empty queue whose chain has one
 entry gives its first result on ``res_valid`` at most 11 cycles after the

@@ -194,39 +194,42 @@ from ``cmd_valid`` to ``res_valid`` at the slice ports.
      - command
      - ``cmd_valid`` is high, and the command is captured in the port register
    * - 1
-     - directory read
-     - the probe takes a context, and the key register drives the bucket index
-       and the directory address
+     - allocate
+     - the capture register stands in for the empty queue's head, the probe
+       takes a context, and the key register is loaded
    * - 2
-     - head
-     - the directory word arrives, and the head of the bucket is checked
-       against the table number and registered in the context
+     - directory read
+     - the key register drives the bucket index and the directory address
    * - 3
-     - walker read
-     - the walker picks the context and reads the entry and link banks, or
-       sends an empty step
+     - head
+     - the directory word arrives, the head of the bucket is checked against
+       the table number and registered, and the walker registers its pick
    * - 4
+     - walker issue
+     - the picked context reads the entry and link banks straight from the
+       head register, or sends an empty step
+   * - 5
      - row and link
      - bank select, then the row is registered in two copies and the link word
-       in the context
-   * - 5
+       for the walker
+   * - 6
      - operand select
      - key compare and the sixteen operand muxes
-   * - 6
+   * - 7
      - comparators
      - eight signed comparators
-   * - 7
-     - emit
-     - AND of the enabled slots, match flag and join type, into the emit
-       register
    * - 8
+     - emit
+     - AND of the enabled slots, match flag and join type, into the result
+       register
+   * - 9
      - output
-     - ``res_valid`` and ``res_data`` from the output register
+     - ``res_valid`` and ``res_data`` from the result register
 
-The plan's latency is 8 cycles against the specification's 11, so three cycles
-are held in reserve for stages that timing closure may need. The measured
-figure is to be filled from the slice testbench's ``latency`` run
-(``probe_latency_cycles``).
+The latency is 9 cycles against the specification's 11, so two cycles are
+held in reserve for stages that timing closure may need. The plan had 8; the
+extra cycle is the port capture register, which every slice input needs. The
+slice testbench's ``latency`` run measures 9 (see the run records).
 
 With four or more ready contexts and credits in hand, the slice walks one chain
 step and emits one candidate pair per cycle.
@@ -780,7 +783,7 @@ Figures to be measured
      - 250 ps or more
      - to be measured
    * - probe latency
-     - 8 cycles (limit 11)
+     - 9 cycles (limit 11)
      - to be measured
    * - slice clock insertion delay, SS and FF
      -

@@ -6,7 +6,7 @@
 // the newest row. Every chain step runs down the compare pipeline to a
 // registered result port, with one result credit taken per step.
 module hje_slice #(
-  parameter int NUM_CONTEXTS = 8
+  parameter int NUM_CONTEXTS = 12
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,0 +1,164 @@
+# Gilia-HJE build: the slice hje_slice, then the top hje_top
+
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+
+# Each stage runs through this helper, which keeps a digest of the stage's inputs
+# beside its output and skips the stage while that digest holds.
+STAGE = $(PYTHON) flow/common/stage.py
+OPENROAD_VERSION := $(shell openroad -version 2>/dev/null)
+YOSYS_VERSION := $(shell yosys -V 2>/dev/null)
+COMMON_TCL = flow/common/platform.tcl flow/common/report.tcl flow/common/checks.tcl
+
+.PHONY: all ci help
+all: slice-place
+
+help:
+	@echo "slice: slice-synth slice-floorplan (slice-die slice-macros slice-pins slice-pdn)"
+	@echo "       slice-global-place slice-scan slice-place slice-abstract slice-ci"
+	@echo "top:   top-synth top-floorplan top-place"
+	@echo "ci:    what continuous integration runs; THREADS=$(THREADS)"
+
+# Slice
+
+SLICE_BUILD := build/hje_slice
+SLICE_FUNC_SDC := constraints/hje_slice_func.sdc
+SLICE_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/hje_slice.json'))['files']))")
+
+# The platform overwrites DONT_USE_CELLS, so it goes on make's command line. Yosys
+# maps flops to DFFHQx4 unless it is barred, and DFFHQx4 has no scan twin.
+SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+SLICE_ORFS := $(abspath $(SLICE_BUILD)/orfs)
+
+# ORFS runs as a make of its own, not a sub-make, so that our command-line settings
+# stay out of it and 'make -n' does not start it.
+ORFS_MAKE = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make --no-print-directory
+
+.PHONY: slice-synth slice-floorplan slice-die slice-macros slice-pins slice-pdn
+.PHONY: slice-global-place slice-scan slice-place slice-abstract slice-ci
+
+slice-synth:
+	@$(STAGE) --name hje_slice/synth --log $(SLICE_BUILD)/synth.log --outputs $(SLICE_BUILD)/synth.v \
+	  --inputs $(SLICE_RTL) $(SLICE_FUNC_SDC) flow/hje_slice/config.mk flow/common/synth.mk \
+	    flow/common/synth_report.py \
+	  --values "$(YOSYS_VERSION)" "$(OPENROAD_VERSION)" "$(SLICE_DONT_USE)" \
+	  -- "rm -rf $(SLICE_ORFS) && \
+	    $(ORFS_MAKE) -f $(FLOW_HOME)/Makefile \
+	      DESIGN_CONFIG=$(abspath flow/hje_slice/config.mk) \
+	      RESULTS_DIR=$(SLICE_ORFS)/results LOG_DIR=$(SLICE_ORFS)/logs \
+	      REPORTS_DIR=$(SLICE_ORFS)/reports OBJECTS_DIR=$(SLICE_ORFS)/objects \
+	      NUM_CORES=$(THREADS) DONT_USE_CELLS='$(SLICE_DONT_USE)' synth && \
+	    cp $(SLICE_ORFS)/results/1_2_yosys.v $(SLICE_BUILD)/synth.v && \
+	    $(PYTHON) flow/common/synth_report.py $(SLICE_ORFS)/reports/synth_stat.txt \
+	      > $(SLICE_BUILD)/synth.rpt && cat $(SLICE_BUILD)/synth.rpt"
+
+SLICE_OPENROAD = BUILD_DIR=$(SLICE_BUILD) FUNC_SDC=$(SLICE_FUNC_SDC) FLOW_HOME=$(FLOW_HOME) \
+  QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -exit
+
+# slice_stage, stage name and the inputs beyond its own script and the shared ones
+define slice_stage
+@$(STAGE) --name hje_slice/$(1) --log $(SLICE_BUILD)/$(1).log --outputs $(SLICE_BUILD)/$(1).odb \
+  --inputs $(2) flow/hje_slice/$(1).tcl flow/hje_slice/settings.tcl $(COMMON_TCL) \
+  --values "$(OPENROAD_VERSION)" \
+  -- "$(SLICE_OPENROAD) flow/hje_slice/$(1).tcl"
+endef
+
+# slice-floorplan covers the die, the macros, the pins and the power grid.
+slice-floorplan: slice-pdn
+
+slice-die: slice-synth
+	$(call slice_stage,floorplan,$(SLICE_BUILD)/synth.v $(SLICE_FUNC_SDC))
+
+slice-macros: slice-die
+	$(call slice_stage,macros,$(SLICE_BUILD)/floorplan.odb)
+
+slice-pins: slice-macros
+	$(call slice_stage,pins,$(SLICE_BUILD)/macros.odb)
+
+slice-pdn: slice-pins
+	$(call slice_stage,pdn,$(SLICE_BUILD)/pins.odb)
+
+slice-global-place: slice-pdn
+	$(call slice_stage,global_place,$(SLICE_BUILD)/pdn.odb $(SLICE_FUNC_SDC))
+
+slice-scan: slice-global-place
+	$(call slice_stage,scan,$(SLICE_BUILD)/global_place.odb $(SLICE_FUNC_SDC))
+
+slice-place: slice-scan
+	$(call slice_stage,place,$(SLICE_BUILD)/scan.odb $(SLICE_FUNC_SDC))
+
+# One session for each corner, so no view takes another corner's figures.
+SLICE_ABSTRACT := $(SLICE_BUILD)/abstract
+SLICE_CORNERS := slow fast typical
+slice-abstract: slice-place
+	@$(STAGE) --name hje_slice/abstract --log $(SLICE_ABSTRACT)/abstract.log \
+	  --outputs $(SLICE_ABSTRACT)/hje_slice.lef $(SLICE_CORNERS:%=$(SLICE_ABSTRACT)/hje_slice_%.lib) \
+	  --inputs $(SLICE_BUILD)/place.odb $(SLICE_FUNC_SDC) flow/hje_slice/abstract_lef.tcl \
+	    flow/hje_slice/timing_model.tcl flow/hje_slice/settings.tcl $(COMMON_TCL) \
+	  --values "$(OPENROAD_VERSION)" \
+	  -- "mkdir -p $(SLICE_ABSTRACT) && $(SLICE_OPENROAD) flow/hje_slice/abstract_lef.tcl \
+	    $(foreach corner,$(SLICE_CORNERS),&& CORNER=$(corner) $(SLICE_OPENROAD) flow/hje_slice/timing_model.tcl)"
+
+# Continuous integration runs the slice through global placement, whose stage
+# stops on a constraint that matches nothing, an unconstrained endpoint, an illegal
+# macro or an unconnected supply, and then judges its constraints and taps early.
+slice-ci: slice-global-place
+	signoff run signoff/hje_slice.toml --early $(SLICE_BUILD)/global_place.odb \
+	  --out build/signoff/hje_slice.early -j $(THREADS)
+
+# Top
+
+SLICE_LEF := $(SLICE_ABSTRACT)/hje_slice.lef
+SLICE_LIB := $(SLICE_ABSTRACT)/hje_slice_slow.lib
+TOP_THREADS := $(THREADS)
+include flow/hje_top.mk
+
+# The top reads the slice's abstract, which is made first whenever the top is built.
+$(TOP_BUILD)/synth.odb: | slice-abstract
+
+# Continuous integration
+
+# The benches with their mutants at both levels, the slice through global placement
+# with its early sign-off, the placed slice against its floorplan and scan targets,
+# and the top's synthesized netlist with its early sign-off.
+ci:
+	THREADS=$(THREADS) scripts/ci.sh
+
+# Floorplan and scan targets of the placed slice
+
+FPCHECK_BUILD := build/fpcheck
+FLOORPLAN_CHECK = timeout 600 openroad -no_init -exit scripts/check_slice_floorplan.tcl
+
+# Each fault is paired with the item that must catch it.
+SLICE_FAULTS := notch_east:outline_notch die_widened:outline_aspect cells_added:utilization \
+  halo_cell:macro_keepout eco_room_full:eco_room result_pin_east:pins_notch pin_layer:pin_layers \
+  macro_rotated:macro_orientation macro_in_notch:macro_placement chain_broken:scan_chains \
+  chain_unbalanced:scan_balance scan_enable_open:scan_enable strap_m7:power_straps routing_m7:routing_layers
+
+.PHONY: slice-floorplan-check slice-floorplan-check-faults
+
+# The check reads the placed database as it stands, so it never starts the flow.
+slice-floorplan-check:
+	SLICE_DB=$(SLICE_BUILD)/place.odb $(FLOORPLAN_CHECK)
+
+slice-floorplan-check-faults:
+	@mkdir -p $(FPCHECK_BUILD)
+	@missed=0; \
+	for pair in $(SLICE_FAULTS); do \
+	  fault=$${pair%%:*}; item=$${pair#*:}; \
+	  if ! SLICE_DB=$(SLICE_BUILD)/place.odb FAULT=$$fault FAULT_DB=$(FPCHECK_BUILD)/$$fault.odb \
+	      timeout 600 openroad -no_init -exit scripts/perturb_slice_floorplan.tcl \
+	      > $(FPCHECK_BUILD)/$$fault.perturb.log 2>&1; then \
+	    echo "fault $$fault: not planted, see $(FPCHECK_BUILD)/$$fault.perturb.log"; missed=$$((missed + 1)); continue; \
+	  fi; \
+	  if SLICE_DB=$(FPCHECK_BUILD)/$$fault.odb $(FLOORPLAN_CHECK) > $(FPCHECK_BUILD)/$$fault.log 2>&1; then \
+	    echo "fault $$fault: missed, the check passed"; missed=$$((missed + 1)); \
+	  elif grep -q "^FAIL $$item " $(FPCHECK_BUILD)/$$fault.log; then \
+	    echo "fault $$fault: caught by $$item"; grep "^FAIL $$item " $(FPCHECK_BUILD)/$$fault.log; \
+	  else \
+	    echo "fault $$fault: missed by $$item, see $(FPCHECK_BUILD)/$$fault.log"; missed=$$((missed + 1)); \
+	  fi; \
+	done; \
+	echo "faults: $$missed of $(words $(SLICE_FAULTS)) missed"; \
+	test $$missed -eq 0

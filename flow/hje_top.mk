@@ -1,0 +1,64 @@
+# Top level hje_top: ORFS synthesis, then our own floorplan and placement stages.
+# Included by the root Makefile, which gives STAGE, ORFS_MAKE, COMMON_TCL, the tool
+# versions and the slice's abstract (SLICE_LEF, SLICE_LIB).
+
+TOP_BUILD := build/hje_top
+TOP_FUNC_SDC ?= constraints/hje_top_func.sdc
+TOP_THREADS ?= 4
+TOP_ORFS := $(abspath $(TOP_BUILD)/orfs)
+TOP_RTL := $(sort $(wildcard $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/hje_top.json'))['files']))")))
+
+# The platform overwrites DONT_USE_CELLS, so it goes on make's command line. Yosys
+# maps flops to DFFHQx4 unless it is barred, and DFFHQx4 has no scan twin.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+TOP_TCL := flow/hje_top/setup.tcl flow/hje_top/geometry.tcl flow/hje_top/report.tcl $(COMMON_TCL)
+TOP_OPENROAD = TOP_BUILD=$(TOP_BUILD) TOP_FUNC_SDC=$(TOP_FUNC_SDC) SLICE_LEF=$(SLICE_LEF) \
+  SLICE_LIB=$(SLICE_LIB) FLOW_HOME=$(FLOW_HOME) openroad -no_init -threads $(TOP_THREADS) -exit
+
+.PHONY: top-synth top-floorplan top-place top-outline-check top-always
+
+top-synth: $(TOP_BUILD)/synth.odb
+
+# The stage helper decides whether synthesis runs, so make always asks it.
+$(TOP_BUILD)/synth.odb: top-always
+	@$(STAGE) --name hje_top/synth --log $(TOP_BUILD)/synth.log \
+	  --outputs $(TOP_BUILD)/synth.odb $(TOP_BUILD)/synth.v \
+	  --inputs $(TOP_RTL) $(TOP_FUNC_SDC) $(SLICE_LEF) $(SLICE_LIB) designs/hje_top.json \
+	    flow/hje_top/config.mk flow/common/synth.mk flow/common/synth_report.py \
+	  --values "$(YOSYS_VERSION)" "$(OPENROAD_VERSION)" "$(TOP_DONT_USE)" \
+	  -- "rm -rf $(TOP_ORFS) && \
+	    $(ORFS_MAKE) -f $(FLOW_HOME)/Makefile \
+	      DESIGN_CONFIG=$(abspath flow/hje_top/config.mk) \
+	      RESULTS_DIR=$(TOP_ORFS)/results LOG_DIR=$(TOP_ORFS)/logs \
+	      REPORTS_DIR=$(TOP_ORFS)/reports OBJECTS_DIR=$(TOP_ORFS)/objects \
+	      SDC_FILE=$(abspath $(TOP_FUNC_SDC)) \
+	      SLICE_LEF=$(abspath $(SLICE_LEF)) SLICE_LIB=$(abspath $(SLICE_LIB)) \
+	      NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(TOP_DONT_USE)' synth && \
+	    cp $(TOP_ORFS)/results/1_2_yosys.v $(TOP_BUILD)/synth.v && \
+	    cp $(TOP_ORFS)/results/1_synth.odb $(TOP_BUILD)/synth.odb && \
+	    $(PYTHON) flow/common/synth_report.py $(TOP_ORFS)/reports/synth_stat.txt \
+	      > $(TOP_BUILD)/synth.rpt && cat $(TOP_BUILD)/synth.rpt"
+
+top-floorplan: top-synth
+	@$(STAGE) --name hje_top/floorplan --log $(TOP_BUILD)/floorplan.log --outputs $(TOP_BUILD)/floorplan.odb \
+	  --inputs $(TOP_BUILD)/synth.odb $(TOP_FUNC_SDC) $(SLICE_LEF) $(SLICE_LIB) \
+	    flow/hje_top/floorplan.tcl flow/hje_top/pdn.tcl $(TOP_TCL) \
+	  --values "$(OPENROAD_VERSION)" \
+	  -- "$(TOP_OPENROAD) flow/hje_top/floorplan.tcl"
+
+# The picture is drawn from the placed DEF, which the stage writes beside its database.
+top-place: top-floorplan
+	@$(STAGE) --name hje_top/place --log $(TOP_BUILD)/place.log \
+	  --outputs $(TOP_BUILD)/place.odb $(TOP_BUILD)/place.rpt $(TOP_BUILD)/place.png \
+	  --inputs $(TOP_BUILD)/floorplan.odb $(TOP_FUNC_SDC) $(SLICE_LEF) $(SLICE_LIB) \
+	    flow/hje_top/place.tcl flow/hje_top/scan.tcl flow/hje_top/picture.py $(TOP_TCL) \
+	  --values "$(OPENROAD_VERSION)" \
+	  -- "$(TOP_OPENROAD) flow/hje_top/place.tcl && \
+	    klayout -zz -r flow/hje_top/picture.py -rd layout=$(TOP_BUILD)/place.def \
+	      -rd slice_lef=$(SLICE_LEF) -rd out=$(TOP_BUILD)/place.png"
+
+# Any database of the top, by default the placed one
+OUTLINE_DB ?= $(TOP_BUILD)/place.odb
+top-outline-check:
+	OUTLINE_DB=$(OUTLINE_DB) $(TOP_OPENROAD) flow/hje_top/check_outline.tcl

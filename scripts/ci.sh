@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# The checks that continuous integration runs, in order. Every step runs, and the
+# last line counts them. A step that cannot run counts as failed.
+set -u
+threads=${THREADS:-8}
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "== $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "== $name: passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "== $name: FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+# signoff ends with SIGNOFF FAIL or ERROR on a failed check, with a non-zero exit.
+signoff_step() {
+  local config=$1 out=$2
+  shift 2
+  signoff run "$config" "$@" --out "$out" -j "$threads"
+}
+
+step model python3 model/test_model.py
+step slice-function signoff_step signoff/hje_slice.toml build/signoff/ci_slice_function --only lock,design,bench,mutants
+step top-function signoff_step signoff/hje_top.toml build/signoff/ci_top_function --only lock,design,bench,mutants
+step slice-global-place make slice-global-place THREADS="$threads"
+step slice-early signoff_step signoff/hje_slice.toml build/signoff/ci_slice_early --early build/hje_slice/global_place.odb
+step slice-place make slice-abstract THREADS="$threads"
+step slice-floorplan-check make slice-floorplan-check
+step slice-floorplan-faults make slice-floorplan-check-faults
+step top-synth make top-synth THREADS="$threads"
+step top-early signoff_step signoff/hje_top.toml build/signoff/ci_top_early --early build/hje_top/synth.v
+
+if [ "$failed" -gt 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+test "$failed" -eq 0

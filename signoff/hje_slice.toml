@@ -1,0 +1,57 @@
+include = "signoff/hje_slice.limits.toml"
+design = "designs/hje_slice.json"
+
+[files]
+synth = "build/hje_slice/synth.v"
+odb = "build/hje_slice/final.odb"
+gds = "build/hje_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hje_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hje_slice_shift.sdc"]
+
+# spine budgets: the spine takes 60% of the period, so the slice keeps 375 ps a side
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.5628]
+output_ns = [0.0, 0.5628]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# scan shift, a quarter of the shift period
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 1.25]
+output_ns = [0.0, 1.25]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# entry store
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+# bucket directory
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+# link store
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/macros/fakeram7_256x32.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "the flow swaps in scan flops and stitches the chains after placement, and scan_en is low in functional mode"
+
+[power]
+workload = "test=chain_step"

@@ -524,8 +524,9 @@ turn (round robin), so while several probes walk their chains each takes a step
 at least once in every ``NUM_CONTEXTS`` cycles in which steps issue. A probe's
 chain holds exactly the rows of its bucket in the current table. So with credits
 in hand and nothing else queued, a probe end sent right after a lone probe whose
-bucket holds n rows gives its end tag at most n + 20 cycles after that probe's
-``cmd_valid``, and a probe sent right after a build end sees every row of the
+bucket holds n rows gives its end tag at most 2n + 20 cycles after that probe's
+``cmd_valid`` (a lone context reads every second cycle, because its next read
+waits for its link word), and a probe sent right after a build end sees every row of the
 build batch. With four or more probes in
 its contexts and credits in hand it sends one result per cycle on chains where
 every step passes. A probe taken into an empty queue whose chain has one

@@ -28,6 +28,8 @@ MEASURE_LATENCY = 0x0C
 MEASURE_STEP = 0x0D
 WAIT = 0x0E
 FINISH = 0x0F
+MEASURE_END = 0x10
+MEASURE_TURNS = 0x11
 
 # Result credit return modes
 RETURN_EVERY_CYCLE = 0
@@ -44,6 +46,15 @@ PASSING_SLOTS = [
     m.Slot(1, 3, 3, 3),
     m.Slot(1, 5, 7, 7),
 ]
+
+# A slice has 4 to 12 probe contexts, so a walking probe waits for at most 11 others
+MOST_CONTEXTS = 12
+
+# A lone probe on a one-entry chain gives its result within 11 cycles of its command
+FIRST_RESULT_CYCLES = 11
+
+# A lone probe's end tag comes at most 20 cycles plus two per row of its bucket after it
+END_TAG_CYCLES = 20
 
 EDGE_VALUES = [-2**31, -2**31 + 1, -2, -1, 0, 1, 2, 2**31 - 2, 2**31 - 1]
 
@@ -95,6 +106,11 @@ class Case:
         for probe in probes:
             self.command(m.PROBE, probe)
         self.command(m.PROBE_END)
+
+    def lone_probe(self, probe):
+        self.wait_idle()
+        self.record(MEASURE_END, 2 * len(self.slice.table.chain(m.key_of(probe))) + END_TAG_CYCLES)
+        self.probe([probe])
 
     def wait_idle(self):
         self.record(WAIT_IDLE)
@@ -300,6 +316,14 @@ def new_table():
     case.build(first)
     case.build([])
     case.probe(probes)
+
+    # probes queued right behind the build end, newest rows first
+    case.program(m.Program(m.INNER))
+    for count in (1, 2, 3, 5, 8, 13):
+        buckets = case.random.sample(range(1024), max(1, count // 3))
+        rows = [case.row(key_in(case.random.choice(buckets), case.random.randrange(2))) for _ in range(count)]
+        case.build(rows)
+        case.probe([m.make_tuple(m.key_of(row), 0, 0, 0) for row in reversed(rows)])
     return case
 
 
@@ -465,6 +489,8 @@ def chain_step():
     case.program(m.Program(m.INNER, PASSING_SLOTS))
     case.wait_idle()
     case.record(MEASURE_STEP, 0, (2000 << 32) | 100)
+    # a probe's first step also waits out the results of steps already in the pipeline
+    case.record(MEASURE_TURNS, MOST_CONTEXTS - 1, MOST_CONTEXTS - 1 + FIRST_RESULT_CYCLES)
     case.probe([m.make_tuple(keys[index % 4], index, -index, 0) for index in range(72)])
     return case
 
@@ -482,6 +508,20 @@ def latency():
             case.wait_idle()
             case.record(MEASURE_LATENCY)
             case.probe([m.make_tuple(m.key_of(row), 7, 7, 7)])
+
+    # lone probes one bucket bit away from a crowded bucket
+    case.program(m.Program(m.INNER))
+    rows = []
+    for crowded in (0x000, 0x3FF):
+        rows += [m.make_tuple(key_in(crowded, index % 3), index) for index in range(40)]
+        rows += [m.make_tuple(key_in(crowded ^ (1 << bit), 5), bit) for bit in range(10)]
+    case.build(rows)
+    for crowded in (0x000, 0x3FF):
+        for bit in range(10):
+            case.lone_probe(m.make_tuple(key_in(crowded ^ (1 << bit), 5)))
+    case.lone_probe(m.make_tuple(key_in(0x0F0, 2)))
+    for crowded in (0x000, 0x3FF):
+        case.lone_probe(m.make_tuple(key_in(crowded, 1)))
     return case
 
 

@@ -46,7 +46,7 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 name = "hje_slice"
 lef = "build/hje_slice/abstract/hje_slice.lef"
 gds = "build/hje_slice/final.gds"
-lib = { slow = "build/hje_slice/abstract/hje_slice_SS.lib", typical = "build/hje_slice/abstract/hje_slice_TT.lib", fast = "build/hje_slice/abstract/hje_slice_FF.lib" }
+lib = { slow = "build/hje_slice/abstract/hje_slice_slow.lib", typical = "build/hje_slice/abstract/hje_slice_typical.lib", fast = "build/hje_slice/abstract/hje_slice_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

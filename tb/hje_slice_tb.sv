@@ -27,7 +27,10 @@ module hje_slice_tb;
   localparam logic [7:0] MEASURE_STEP = 8'h0D;
   localparam logic [7:0] WAIT = 8'h0E;
   localparam logic [7:0] FINISH = 8'h0F;
+  localparam logic [7:0] MEASURE_END = 8'h10;
+  localparam logic [7:0] MEASURE_TURNS = 8'h11;
 
+  localparam logic [2:0] OP_PROBE = 3'd2;
   localparam logic [2:0] OP_PROBE_END = 3'd3;
   localparam logic [2:0] OP_PROGRAM = 3'd4;
 
@@ -104,6 +107,7 @@ module hje_slice_tb;
   bit step_armed = 1'b0;
   bit feed_done = 1'b0;
   bit timed_command = 1'b0;
+  bit end_timed_command = 1'b0;
   bit finished = 1'b0;
 
   task automatic fail(string message);
@@ -157,6 +161,21 @@ module hje_slice_tb;
   bit step_counting = 1'b0;
   int step_results = 0;
   int step_pct = -1;
+  bit end_waiting = 1'b0;
+  int end_start = 0;
+  int end_bound = 0;
+  int end_least_margin = -1;
+  bit turns_armed = 1'b0;
+  int turn_bound = 0;
+  int first_step_bound = 0;
+  int turn_results = 0;
+  int turn_last [bit [127:0]];
+  int turn_taken [bit [127:0]];
+  bit [127:0] turn_command [int];
+  bit [127:0] turn_probe;
+  int turn_gap;
+  int turn_max = -1;
+  int first_step_max = -1;
   int sent_history [IDLE_LAG + 1];
   int batch_history [IDLE_LAG + 1];
   int idle_deadline [$];
@@ -228,6 +247,11 @@ module hje_slice_tb;
       cycles_since_reset = 0;
       latency_waiting = 1'b0;
       step_counting = 1'b0;
+      end_waiting = 1'b0;
+      turns_armed = 1'b0;
+      turn_last.delete();
+      turn_taken.delete();
+      turn_command.delete();
       last_activity = cycle;
       sent_history = '{default: 0};
       batch_history = '{default: reset_batch};
@@ -285,6 +309,53 @@ module hje_slice_tb;
         latency_waiting = 1'b0;
       end
 
+      // end tag of a lone probe
+      if (cmd_valid && end_timed_command) begin
+        end_start = cycle;
+        end_waiting = 1'b1;
+      end
+      if (end_waiting && res_valid && res_end) begin
+        $display("lone probe end tag %0d cycles, at most %0d allowed", cycle - end_start, end_bound);
+        if (cycle - end_start > end_bound)
+          fail($sformatf("end tag %0d cycles after a lone probe, at most %0d allowed", cycle - end_start,
+                         end_bound));
+        if (end_bound - (cycle - end_start) < end_least_margin || end_least_margin < 0)
+          end_least_margin = end_bound - (cycle - end_start);
+        end_waiting = 1'b0;
+      end
+
+      // round robin between walking probes
+      if (turns_armed && cmd_credit && turn_command.exists(command_returns)) begin
+        turn_taken[turn_command[command_returns]] = turn_results;
+        turn_command.delete(command_returns);
+      end
+      if (turns_armed && res_valid && !res_end) begin
+        turn_probe = res_data[255:128];
+        if (turn_last.exists(turn_probe)) begin
+          turn_gap = turn_results - turn_last[turn_probe] - 1;
+          if (turn_gap > turn_bound)
+            fail($sformatf("probe %h took no step in %0d result cycles, at most %0d allowed", turn_probe, turn_gap,
+                           turn_bound));
+          if (turn_gap > turn_max)
+            turn_max = turn_gap;
+        end else if (turn_taken.exists(turn_probe)) begin
+          turn_gap = turn_results - turn_taken[turn_probe];
+          if (turn_gap > first_step_bound)
+            fail($sformatf("probe %h gave its first result after %0d results of others, at most %0d allowed",
+                           turn_probe, turn_gap, first_step_bound));
+          if (turn_gap > first_step_max)
+            first_step_max = turn_gap;
+        end
+        turn_last[turn_probe] = turn_results;
+        turn_results++;
+      end
+      if (turns_armed && res_valid && res_end) begin
+        turns_armed = 1'b0;
+        turn_last.delete();
+        turn_taken.delete();
+        turn_command.delete();
+      end
+
       // chain step rate
       if (step_armed && !step_counting && res_valid && !res_end) begin
         step_armed = 1'b0;
@@ -328,6 +399,8 @@ module hje_slice_tb;
   int overflow_checked = 0;
   bit idle_needed = 1'b0;
   bit timed_pending = 1'b0;
+  bit end_pending = 1'b0;
+  bit end_armed = 1'b0;
 
   task automatic step();
     @(negedge clk);
@@ -338,6 +411,7 @@ module hje_slice_tb;
     cfg_addr = 4'($urandom);
     cfg_data = $urandom;
     timed_command = 1'b0;
+    end_timed_command = 1'b0;
   endtask
 
   task automatic wait_idle();
@@ -356,7 +430,7 @@ module hje_slice_tb;
   task automatic send_command(logic [2:0] op, logic [127:0] tuple_value);
     if (idle_needed)
       wait_idle();
-    while (!timed_pending && $urandom_range(99) < gap_percent)
+    while (!timed_pending && !end_armed && $urandom_range(99) < gap_percent)
       step();
     while (command_credits == 0)
       step();
@@ -365,6 +439,18 @@ module hje_slice_tb;
     cmd_tuple = tuple_value;
     timed_command = timed_pending;
     timed_pending = 1'b0;
+    end_timed_command = end_pending;
+    end_pending = 1'b0;
+    if (op == OP_PROBE_END)
+      end_armed = 1'b0;
+    if (op == OP_PROBE && turns_armed) begin
+      if (turn_taken.exists(tuple_value) || turn_last.exists(tuple_value))
+        fail("probes under the round robin check must differ");
+      foreach (turn_command[index])
+        if (turn_command[index] == tuple_value)
+          fail("probes under the round robin check must differ");
+      turn_command[commands_sent] = tuple_value;
+    end
     if (op == OP_PROGRAM)
       last_program = commands_sent;
     if (op == OP_PROBE_END && (step_armed || step_counting))
@@ -402,6 +488,12 @@ module hje_slice_tb;
       $display("FIGURE probe_latency_cycles %0d", latency_max);
     if (step_pct >= 0)
       $display("FIGURE chain_step_pct %0d", step_pct);
+    if (end_least_margin >= 0)
+      $display("lone probe end tags at least %0d cycles inside their bound", end_least_margin);
+    if (turn_max >= 0)
+      $display("at most %0d results of other probes between two steps of one probe", turn_max);
+    if (first_step_max >= 0)
+      $display("at most %0d results of other probes before the first result of a probe", first_step_max);
     $display("%0d batches, %0d commands after the last reset, %0d cycles", batch_count, commands_sent, cycle);
     $display("BENCH PASS");
     $finish;
@@ -425,7 +517,7 @@ module hje_slice_tb;
         record_count = index + 1;
       else if (kind_of(index) == EXPECT_END)
         batch_last.push_back(index);
-      else if (kind_of(index) == 8'h00 || kind_of(index) > FINISH)
+      else if (kind_of(index) == 8'h00 || kind_of(index) > MEASURE_TURNS)
         fail($sformatf("unreadable record %0d", index));
     end
     if (record_count == 0)
@@ -474,6 +566,20 @@ module hje_slice_tb;
           step_armed = 1'b1;
         end
         WAIT: repeat (int'(item[279:256])) step();
+        MEASURE_END: begin
+          end_bound = int'(item[279:256]);
+          end_pending = 1'b1;
+          end_armed = 1'b1;
+        end
+        MEASURE_TURNS: begin
+          turn_bound = int'(item[279:256]);
+          first_step_bound = int'(item[31:0]);
+          turn_results = 0;
+          turn_last.delete();
+          turn_taken.delete();
+          turn_command.delete();
+          turns_armed = 1'b1;
+        end
         FINISH: finish_run();
         default: ;
       endcase

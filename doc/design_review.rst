@@ -4,8 +4,9 @@ Gilia-HJE design review
 The plan was reviewed by reading it against the statement of work. Each case
 below was worked through the plan step by step, cycle by cycle for the pipeline
 and figure by figure for the budgets, and only faults that a concrete case
-could show were kept. The plan now carries each fix. None of the covering runs
-has been made yet, so each is marked planned.
+could show were kept. The plan now carries each fix. A testbench run marked
+passes is one that passes in sign-off's bench check at its level. A run marked
+planned needs a clock tree or routing and has not been made.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +26,7 @@ has been made yet, so each is marked planned.
      - An empty head sends one step marked empty, which skips the SRAM read,
        forces the key compare false and carries the end flag.
      - Top bench, ``joins`` run, and slice bench, ``join_types`` run, with
-       probes before any build and into empty buckets (planned)
+       probes before any build and into empty buckets (passes)
    * - R2
      - On a two-row chain whose first row passes, a new probe took the context
        after its last step had read the probe tuple and cleared the match flag
@@ -35,7 +36,7 @@ has been made yet, so each is marked planned.
      - A context is freed when its last step leaves emit, and its match flag
        is cleared when it is allocated.
      - Slice bench, ``contexts`` run, back-to-back two-row chains with the
-       pool full (planned)
+       pool full (passes)
    * - R3
      - The end tag was written when the probe end reached the queue head, so
        the last probe's results fell into the next batch. A following build
@@ -45,7 +46,7 @@ has been made yet, so each is marked planned.
        pipeline is empty. The end tag, a new table and a program change all
        wait for it.
      - Top bench and slice bench, ``long_chain`` runs, a long chain followed
-       at once by a new table and a program change (planned)
+       at once by a new table and a program change (passes)
    * - R4
      - When a build batch folded only to slice 0, slices 1 to 3 saw only its
        build end and went on matching the previous batch's rows.
@@ -53,7 +54,7 @@ has been made yet, so each is marked planned.
      - Every build batch starts a new table in every slice at the slice's
        first command of the batch, row or end.
      - Top bench, ``tables`` run, and slice bench, ``new_table`` run with a
-       build batch holding only its end (planned)
+       build batch holding only its end (passes)
    * - R5
      - A commit sent straight to the slices after a probe end changed the join
        type under probes still queued in a slice. A reload after a core reset
@@ -63,7 +64,7 @@ has been made yet, so each is marked planned.
        writes each slice's shadow, and a program command in the command queue
        makes it active after the previous batch end retires.
      - Top bench, ``commit``, ``reset_core`` and ``reset_reg`` runs
-       (planned)
+       (passes)
    * - R6
      - With ``clk_reg`` divided inside the block, the register master could not
        tell which core edges were register edges, and in the wrong phase 63 ps
@@ -107,14 +108,14 @@ has been made yet, so each is marked planned.
      - A delivery starts only after every slice has taken the previous program
        command, and no batch opens while a committed program waits for
        delivery.
-     - Top bench, ``commit`` run (planned)
+     - Top bench, ``commit`` run (passes)
    * - M1
      - The kit's fakeram models OR a write into the old word and drive X when
        not enabled, so a reused directory reads wrong.
      - minor
      - Our own models of all four macros, with a plain write.
      - Both benches run on those models, and the top bench ``tables`` run
-       reuses a directory (planned)
+       reuses a directory (passes)
    * - M2
      - Clearing the directory for every table stopped build intake for 256
        cycles.
@@ -122,13 +123,13 @@ has been made yet, so each is marked planned.
      - A 5-bit table number in each head, with a full clear after reset and
        when the number wraps.
      - Top bench, ``tables`` run with 33 build batches in a row, and slice
-       bench, ``table_wrap`` run (planned)
+       bench, ``table_wrap`` run (passes)
    * - M3
      - A commit of ``bucket_hash`` between a build batch and its probes would
        make the probes miss once the ECO is in.
      - minor
      - ``bucket_hash`` is latched when a table starts.
-     - Top bench, ``tables`` run (planned)
+     - Top bench, ``tables`` run (passes)
    * - M4
      - A counter in the ``clk_reg`` domain can miss an event that lasts one
        ``clk`` cycle.
@@ -136,20 +137,20 @@ has been made yet, so each is marked planned.
      - Counters count in ``clk``, and a read captures the count on the
        register port's edge.
      - Top bench, ``long_chain`` run with rows past 1,024 in one slice, and
-       ``registers`` run with counters read in traffic (planned)
+       ``registers`` run with counters read in traffic (passes)
    * - M5
      - The program reload after a core reset could be lost while a slice was
        still in reset.
      - minor
      - The spine reloads only after all four slices report idle.
      - Top bench, ``reset_core`` run with an access in the first cycle after
-       the reset ends (planned)
+       the reset ends (passes)
    * - M6
      - A ready output with a synchronous reset stays high until the next edge
        after the reset asserts.
      - minor
      - Ready and valid outputs are gated by the asynchronously asserted reset.
-     - Top bench, ``reset_core`` and ``reset_sweep`` runs (planned)
+     - Top bench, ``reset_core`` and ``reset_sweep`` runs (passes)
    * - M7
      - ``m_axis_result_tready`` had no input delay.
      - minor

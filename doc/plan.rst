@@ -40,7 +40,7 @@ The number of probe contexts, ``NUM_CONTEXTS`` on ``hje_slice``, moves the
 slice size more than anything else. It is planned at 8 and may be set from 4 to
 12. We set it once, after the first synthesis, to the value that brings the
 slice nearest 24,000 cells, and we change the default in the module rather
-than override it at the instances. The chosen value is to be measured.
+than override it at the instances. The first synthesis gave 14,790 cells at 4, 15,875 at 8 and 17,226 at 12, so the default is 12 (the run record on the probe context count).
 
 Data flow
 ---------
@@ -349,7 +349,7 @@ slice routes on M1 to M6, and its supply pins are its M6 straps.
 
 All pins sit on the boundary that faces the spine. Command, configuration,
 status, scan and reset pins are on the west edge below the notch. ``clk`` is at
-the middle of the west edge, 108 µm up, which is 12 µm below the notch. That
+half the slice's height, 109 µm up, which is 12 µm below the notch. That
 height makes the top's clock trunk symmetric (see Clocking). The result pins and
 ``res_credit`` face the notch along its south edge, with the emit register just
 inside them.
@@ -506,8 +506,8 @@ phase.
 The top's clock enters at the south edge of the spine and runs to a root at
 the middle of the spine, in the channel between the lower and upper slices
 (at about x 152, y 221 µm). A double-width, double-spaced trunk runs the same
-distance up and down from there. The slice clock pins are at 108 and 334 µm,
-113 µm either side of the root, and the south and north port groups are 221 µm
+distance up and down from there. The slice clock pins are about 113 µm either
+side of the root, and the south and north port groups are 221 µm
 either side. The slice clock pin lies at the same height in both orientations.
 
 A spine register that talks to a slice is balanced to that slice's internal
@@ -553,7 +553,9 @@ sixteen slice chains, and the eighth holds the ``clk_reg`` registers alone, so
 no chain mixes clocks. We give the five chains with two slice chains the longer
 spine segments to even out the lengths. Chains are stitched by placement, with
 a lockup latch wherever a chain passes between a slice and the spine. The
-chain lengths are to be measured.
+placed slice's chains hold 1,300 or 1,301 flops each (slice-place-12). The top's
+stitch is by location so far, without lockup latches, which come with the clock
+tree.
 
 Timing
 ------
@@ -752,8 +754,11 @@ The sign-off limits ask for at least 95 in ``probe_rate_pct`` and
 also run a scan shift simulation through every chain and a short four-state
 simulation in which no control output is unknown after reset.
 
-Figures to be measured
-----------------------
+Measured figures
+----------------
+
+Each figure names the run record that gives it. Timing is with ideal clocks
+and typical-only macro views, so it is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -761,36 +766,44 @@ Figures to be measured
    * - Figure
      - Plan
      - Measured
-   * - slice cells
+     - Run
+   * - slice cells at synthesis
      - 24,000
-     - to be measured
-   * - top cells
+     - 17,226
+     - contexts
+   * - top cells at synthesis
      - 14,000
-     - to be measured
+     - 21,346
+     - top-place-2
    * - ``NUM_CONTEXTS``
      - 8 (4 to 12)
-     - to be measured
-   * - slice routed cell area
-     - 4,400 to 5,000 µm²
-     - to be measured
+     - 12, the setting nearest 24,000 cells
+     - contexts
+   * - slice placed cell area
+     - 4,400 to 5,000 µm² routed
+     - 3,193 µm² placed, before the tree and hold buffers
+     - slice-place-12
    * - slice utilization
      - 53%
-     - to be measured
+     - 46.5% placed
+     - slice-place-12
    * - placed WNS, slice and top
-     - 0 ps or better
-     - to be measured
+     - -47 ps or better
+     - +169 ps and +65 ps
+     - slice-place-12, top-place-2
    * - directory address slack before the ECO
      - 250 ps or more
-     - to be measured
+     - 442 ps
+     - slice-place-12
    * - probe latency
      - 9 cycles (limit 11)
-     - to be measured
-   * - slice clock insertion delay, SS and FF
-     -
-     - to be measured
+     - 9
+     - slice bench, ``latency``
    * - SLVT share, slice and top
      - 32% at most
-     - to be measured
-   * - static IR drop, top and slice
-     - 2.5% and 0.5%
-     - to be measured
+     - 7.8% and 5.6% placed
+     - slice-place-12, top-place-2
+   * - slice clock insertion delay, static IR drop
+     -
+     - not measured yet, no clock tree or routing
+     -

@@ -1306,8 +1306,13 @@ module hje_top_tb;
 
   // Join types, empty buckets, short chains
   task automatic test_joins();
-    int       id;
-    program_t active;
+    int           wide_operators [8];
+    logic [127:0] probe;
+    int           column;
+    int           id;
+    program_t     active;
+
+    wide_operators = '{0, 3, 5, 0, 5, 3, 0, 3};
 
     // probes before any build
     rows.delete();
@@ -1337,6 +1342,33 @@ module hje_top_tb;
       submit_probe(id);
     end
 
+    // every slot and operand select on wide values, probes equal to their rows
+    // or one bit away in one column
+    wait_quiet(20000);
+    rows.delete();
+    for (int i = 0; i < 32; i++)
+      rows.push_back({$urandom, $urandom, $urandom, key_in(i % 4)});
+    stage_rows_shuffled();
+    submit_build(id);
+    for (int round = 0; round < 8; round++) begin
+      active = plain_program(1);
+      for (int i = 0; i < 8; i++) begin
+        column = (i + round) % 4;
+        active.slot[i] = round < 4 ? slot_word(1, wide_operators[round], column, 4 + column)
+                                   : slot_word(1, wide_operators[round], 4 + column, column);
+      end
+      wait_quiet(20000);
+      load_program(active, 1'b1);
+      wait_cycles(15);
+      foreach (rows[i]) begin
+        staged.push_back(rows[i]);
+        probe = rows[i];
+        probe[32 * $urandom_range(1, 3) + $urandom_range(0, 31)] ^= 1'b1;
+        staged.push_back(probe);
+      end
+      submit_probe(id);
+    end
+
     // back-to-back batches with the context pool full and results held back
     ready_mode = 2;
     for (int round = 0; round < 4; round++)
@@ -1355,7 +1387,6 @@ module hje_top_tb;
   // Long chain at a batch end, then a build batch and a commit at once, and overflow
   task automatic test_long_chain();
     logic [31:0]  key;
-    logic [127:0] probe;
     program_t     first;
     program_t     second;
     int           build_id;
@@ -1440,6 +1471,7 @@ module hje_top_tb;
     logic [127:0] first_rows [$];
     logic [31:0]  stale_key;
     logic [31:0]  key;
+    longint       start;
     int           count;
     int           id;
 
@@ -1473,8 +1505,11 @@ module hje_top_tb;
     stage_probes(16, 80, 0);
     submit_probe(id);
 
-    // 33 tables in a row: only the first holds the stale key
+    // 33 tables in a row: only the first holds the stale key. We allow one
+    // directory clear at the table number wrap, since a clear for every table
+    // would hold the build port for over 8,000 cycles.
     for (int round = 0; round < 2; round++) begin
+      start = cycle;
       stale_key = key_in(round + 1);
       for (int table_number = 0; table_number < 33; table_number++) begin
         rows.delete();
@@ -1486,6 +1521,9 @@ module hje_top_tb;
         stage_rows_shuffled();
         submit_build(id);
       end
+      wait_accepted(id, batch_size[id], 20000);
+      if (cycle - start > 33 * 64 + 512)
+        fail($sformatf("33 small build batches took %0d cycles", cycle - start));
       staged.push_back(small_tuple(stale_key));
       stage_probes(20, 80, -1);
       submit_probe(id);
@@ -1509,6 +1547,7 @@ module hje_top_tb;
 
   // Commits against open batches and queued probes
   task automatic test_commit();
+    logic [31:0]  chain_keys [4];
     logic [31:0]  chain_key;
     logic [31:0]  status;
     program_t     older;
@@ -1525,14 +1564,18 @@ module hje_top_tb;
     load_program(older, 1'b1);
     wait_cycles(15);
 
-    chain_key = key_for(0, 200);
+    // a 100-row chain in every slice, and a spread of short ones
     rows.delete();
-    for (int i = 0; i < 100; i++)
-      rows.push_back(tuple_of(chain_key, small_value(), 0, 0));
     for (int i = 0; i < 80; i++)
       rows.push_back(small_tuple(key_in(i % 4)));
     foreach (rows[i])
       staged.push_back(rows[i]);
+    for (int slice = 0; slice < 4; slice++) begin
+      chain_keys[slice] = key_for(slice, 200);
+      for (int i = 0; i < 100; i++)
+        staged.push_back(tuple_of(chain_keys[slice], small_value(), 0, 0));
+    end
+    chain_key = chain_keys[0];
     submit_build(id);
 
     // commit while a slow probe batch is open
@@ -1551,33 +1594,35 @@ module hje_top_tb;
     submit_probe(id);
     wait_quiet(20000);
 
-    // commit while probes wait in slice 0's queue behind a long chain
-    older = plain_program(0);
-    older.slot[1] = slot_word(1, 6, 0, 0);
-    load_program(older, 1'b1);
-    wait_cycles(15);
-    ready_mode = 3;
-    staged.push_back(tuple_of(chain_key, 0, 0, 0));
-    stage_probes(8, 70, 0);
-    stage_probes(6, 70, -1);
-    submit_probe(held);
-    wait_accepted(held, batch_size[held], 2000);
-    wait_cycles(30);
-    newer = plain_program(3);
-    newer.slot[0] = slot_word(1, 4, 1, 5);
-    load_program(newer, 1'b1);
-    wait_cycles(100);
-    read_register(STATUS, status);
-    if (!status[1])
-      fail($sformatf("STATUS %h: program_pending clear while slice 0 is stalled before its program command", status));
-    if (status[4])
-      fail($sformatf("STATUS %h: slice 0 reports idle while stalled", status));
-    ready_mode = 2;
-    wait_batch_end(held, 20000);
-    wait_cycles(15);
-    stage_probes(30, 70, -1);
-    submit_probe(id);
-    wait_quiet(20000);
+    // commit while probes wait in one slice's queue behind a long chain, in each slice
+    for (int slice = 0; slice < 4; slice++) begin
+      older = plain_program(0);
+      older.slot[1] = slot_word(1, 6, 0, 0);
+      load_program(older, 1'b1);
+      wait_cycles(15);
+      ready_mode = 3;
+      staged.push_back(tuple_of(chain_keys[slice], 0, 0, 0));
+      stage_probes(8, 70, slice);
+      stage_probes(6, 70, -1);
+      submit_probe(held);
+      wait_accepted(held, batch_size[held], 2000);
+      wait_cycles(30);
+      newer = plain_program(3);
+      newer.slot[0] = slot_word(1, 4, 1, 5);
+      load_program(newer, 1'b1);
+      wait_cycles(100);
+      read_register(STATUS, status);
+      if (!status[1])
+        fail($sformatf("STATUS %h: program_pending clear while slice %0d is stalled before its program command", status, slice));
+      if (status[4 + slice])
+        fail($sformatf("STATUS %h: slice %0d reports idle while stalled", status, slice));
+      ready_mode = 2;
+      wait_batch_end(held, 20000);
+      wait_cycles(15);
+      stage_probes(30, 70, -1);
+      submit_probe(id);
+      wait_quiet(20000);
+    end
 
     // second commit while slice 0 still holds the program command of the first
     load_program(plain_program(0), 1'b1);
@@ -1877,7 +1922,7 @@ module hje_top_tb;
     check_rest();
   endtask
 
-  // Core reset alone
+  // A probe batch offered as soon as a reset ends
   task automatic probe_at_once(input int count, output int id);
     stage_probes(count, 0, -1);
     submit_probe(id);
@@ -1920,10 +1965,10 @@ module hje_top_tb;
     submit_probe(probe_id);
   endtask
 
+  // Core reset alone
   task automatic test_reset_core();
     program_t    kept;
     program_t    partial;
-    logic [31:0] value;
     int          build_id;
     int          probe_id;
     int          id;

@@ -41,7 +41,7 @@ built.
 | Slice outline | L, box 1.6 times taller than wide, notch about a fifth | 136.5 x 218.2 um, notch 60.9 x 97.2 um (19.9%) | slice-place-12 |
 | Top die and channels | channels at most 10 um | 310.1 x 447.9 um, channel 9.6 um, spine 35.0 um | top-place-2 |
 | SLVT share | 32% of cells at most | slice 7.8%, top 5.6%, placed | slice-place-12, top-place-2 |
-| Mutants caught | 85% of 30, 70% of 20 in control | slice 28 of 30 and 20 of 20; top 28 of 30 and 16 of 20 | signoff mutants, both levels |
+| Mutants caught | 85% of 30, 70% of 20 in control | slice 28 of 30 and 20 of 20; top 30 of 30 and 19 of 20 | signoff mutants, both levels |
 | Hold, IR drop, DRC, LVS, port skew, flat timing | see the specification | not run yet | |
 
 ## Using it
@@ -92,10 +92,8 @@ a digest of its inputs and is redone only when an input's content changes.
   the plan's 4,700 um2 of routed cells and is fixed from the first routed slice.
 - Surviving mutants: in the slice, a clock gate test enable stuck at 1 (no
   output changes) and the build unit's idle flag (sts_idle rises one cycle early
-  during the last insert's write). In the top, an operand select bit, a FIFO
-  bank's write enable stuck at 1, the table-wrap clear condition, a pipe
-  register's load, a program activate condition and a directory clear address
-  bit, each in one copy. These want better tests.
+  during the last insert's write); at the top, one bit of a slice's directory
+  clear address. These want better tests.
 - Sign-off's placement and macro checks read a slice as its bounding box, which
   the notch FIFOs overlap; `make top-outline-check` stands in (pending rows
   starting with `tool:`).

@@ -12,7 +12,7 @@
     "top": "hje_top_tb",
     "files": ["tb/hje_top_tb.sv"],
     "inc": [],
-    "data": [],
+    "data": ["tests/cases/top_reference.hex"],
     "plusargs": [
       "+test=workload",
       "+test=joins",

@@ -94,6 +94,10 @@ a digest of its inputs and is redone only when an input's content changes.
   output changes) and the build unit's idle flag (sts_idle rises one cycle early
   during the last insert's write); at the top, one bit of a slice's directory
   clear address. These want better tests.
+- Two assertions in `rtl/hje_result_emit.sv` fire at time 0 when an RTL
+  simulation starts from a random or all-ones state, before reset has acted.
+  Sign-off's RTL runs start from zeros and its netlist runs hold no assertions,
+  so no check fails today; the assertions should wait for reset.
 - Sign-off's placement and macro checks read a slice as its bounding box, which
   the notch FIFOs overlap; `make top-outline-check` stands in (pending rows
   starting with `tool:`).

@@ -4,7 +4,7 @@ THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 
-# Each stage runs through this helper, which keeps a digest of the stage's inputs
+# Each stage runs through this script, which keeps a digest of the stage's inputs
 # beside its output and skips the stage while that digest holds.
 STAGE = $(PYTHON) flow/common/stage.py
 OPENROAD_VERSION := $(shell openroad -version 2>/dev/null)

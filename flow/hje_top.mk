@@ -20,7 +20,7 @@ TOP_OPENROAD = TOP_BUILD=$(TOP_BUILD) TOP_FUNC_SDC=$(TOP_FUNC_SDC) SLICE_LEF=$(S
 
 top-synth: $(TOP_BUILD)/synth.odb
 
-# The stage helper decides whether synthesis runs, so make always asks it.
+# The stage script decides whether synthesis runs, so make always asks it.
 $(TOP_BUILD)/synth.odb: top-always
 	@$(STAGE) --name hje_top/synth --log $(TOP_BUILD)/synth.log \
 	  --outputs $(TOP_BUILD)/synth.odb $(TOP_BUILD)/synth.v \

@@ -225,7 +225,7 @@ module hje_top_tb;
   int           row_link [$];
   int           indexed_table = -1;
 
-  // Data helpers
+  // Data functions
   function automatic logic [1:0] fold(logic [31:0] key);
     logic [1:0] result = 2'b00;
     for (int i = 0; i < 16; i++)

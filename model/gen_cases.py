@@ -324,6 +324,21 @@ def new_table():
         rows = [case.row(key_in(case.random.choice(buckets), case.random.randrange(2))) for _ in range(count)]
         case.build(rows)
         case.probe([m.make_tuple(m.key_of(row), 0, 0, 0) for row in reversed(rows)])
+
+    # rows held apart and from their build end, so the slice drains after each insert
+    case.wait_idle()
+    for row in first[:4]:
+        case.command(m.BUILD_ROW, row)
+        case.wait(12)
+    case.command(m.BUILD_END)
+    case.probe(probes)
+
+    # a program command between build rows closes the table, so the next row opens a new one
+    for row in first[:20]:
+        case.command(m.BUILD_ROW, row)
+    case.command(m.PROGRAM)
+    case.build(first[20:30])
+    case.probe(probes[:30])
     return case
 
 
@@ -476,6 +491,15 @@ def reset():
     case.command(m.PROGRAM)
     case.probe(probes[:8])
     case.build(rows)
+    case.probe(probes[:8])
+
+    # a reset returns the shadow to the default program
+    case.wait_idle()
+    case.write_program(m.Program(m.LEFT_ANTI, [m.Slot(1, 2, 1, 5)] * 8, 1))
+    case.reset(4)
+    case.wait_idle()
+    case.build(rows)
+    case.command(m.PROGRAM)
     case.probe(probes[:8])
     return case
 

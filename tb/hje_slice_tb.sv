@@ -181,6 +181,9 @@ module hje_slice_tb;
   int idle_deadline [$];
   int idle_returns [$];
   int idle_batches [$];
+  bit idle_before = 1'b0;
+  int idle_rose = 0;
+  int last_command = -1;
 
   function automatic void load_batch();
     expected.delete();
@@ -258,6 +261,7 @@ module hje_slice_tb;
       idle_deadline.delete();
       idle_returns.delete();
       idle_batches.delete();
+      idle_before = 1'b0;
       res_credit <= 1'b0;
     end else begin
       in_reset = 1'b0;
@@ -296,6 +300,16 @@ module hje_slice_tb;
         void'(idle_returns.pop_front());
         void'(idle_batches.pop_front());
       end
+
+      // Once idle, only a command can give the slice work again. A command sent in the
+      // cycle before sts_idle rose reaches the queue after the state that sts_idle shows.
+      if (cmd_valid)
+        last_command = cycle;
+      if (sts_idle && !idle_before)
+        idle_rose = cycle;
+      if (!sts_idle && idle_before && last_command < idle_rose - 1)
+        fail($sformatf("sts_idle fell with no command sent since it rose at cycle %0d", idle_rose));
+      idle_before = sts_idle;
 
       // probe latency
       if (cmd_valid && timed_command) begin

@@ -209,6 +209,7 @@ module hje_top_tb;
   longint       commit_lo [$];
   longint       commit_hi [$];
   longint       last_commit_cycle = 0;
+  bit           pending_seen_clear = 1'b0;
   int           open_reset_entry = -1;
   program_t     candidates [$];
 
@@ -720,6 +721,7 @@ module hje_top_tb;
 
   always @(negedge rst_n) begin
     core_reset_seen = 1'b1;
+    pending_seen_clear = 1'b0;
     if (checks_on)
       clear_scoreboard();
   end
@@ -744,6 +746,7 @@ module hje_top_tb;
 
   always @(negedge rst_reg_n) begin
     reg_epoch++;
+    pending_seen_clear = 1'b0;
     if (checks_on) begin
       working = '0;
       commit_program.push_back('0);
@@ -806,6 +809,7 @@ module hje_top_tb;
       commit_lo.push_back(when);
       commit_hi.push_back(when);
       last_commit_cycle = when;
+      pending_seen_clear = 1'b0;
     end
     else if (word >= 4 && word <= 11)
       working.slot[word - 4] = merge_bytes(working.slot[word - 4], data, strobe) & SLOT_MASK;
@@ -817,6 +821,9 @@ module hje_top_tb;
     if (word == 2) begin
       if ((data & 32'hffff_ff08) != 0)
         fail($sformatf("STATUS reads %h with reserved bits set", data));
+      if (data[1] && pending_seen_clear)
+        fail($sformatf("STATUS %h: program_pending set again with no commit or reset since it read clear", data));
+      pending_seen_clear = !data[1];
       return;
     end
     if (word >= 16 && word <= 19)
@@ -1668,6 +1675,43 @@ module hje_top_tb;
     stage_probes(30, 70, -1);
     submit_probe(id);
     check_rest();
+
+    // STATUS read straight after commits, through each delivery
+    for (int round = 0; round < 4; round++) begin
+      load_program(random_program(round, 30), 1'b1);
+      repeat (8)
+        read_register(STATUS, status);
+    end
+
+    // A build row waits in stalled slice 2 when a commit is delivered. The probe
+    // batch behind it opened before the commit, so it keeps the older program.
+    older = plain_program(0);
+    older.slot[1] = slot_word(1, 6, 0, 0);
+    load_program(older, 1'b1);
+    wait_cycles(15);
+    ready_mode = 3;
+    staged.push_back(tuple_of(chain_keys[2], 0, 0, 0));
+    stage_probes(4, 100, 2);
+    submit_probe(held);
+    wait_accepted(held, batch_size[held], 2000);
+    wait_cycles(30);
+    rows.delete();
+    rows.push_back(tuple_of(key_for(2, 300), 1, 0, 0));
+    stage_rows_shuffled();
+    submit_build(id);
+    staged.push_back(tuple_of(rows[0][31:0], 0, 0, 0));
+    stage_probes(2, 100, 2);
+    submit_probe(middle);
+    wait_accepted(middle, batch_size[middle], 2000);
+    wait_cycles(20);
+    newer = plain_program(3);
+    newer.slot[0] = slot_word(1, 4, 1, 5);
+    load_program(newer, 1'b1);
+    repeat (8)
+      read_register(STATUS, status);
+    ready_mode = 0;
+    wait_batch_end(middle, 20000);
+    check_rest();
   endtask
 
   // Ingress order and holding
@@ -2030,6 +2074,18 @@ module hje_top_tb;
     wait_cycles(15);
     stage_probes(60, 70, -1);
     submit_probe(id);
+    check_rest();
+
+    // rows dropped before a core reset, which clears COUNT_DROPPED
+    rows.delete();
+    for (int i = 0; i < 1030; i++)
+      rows.push_back(small_tuple(key_in(3)));
+    stage_rows_shuffled();
+    submit_build(build_id);
+    check_rest();
+    random_phase();
+    pulse_reset(1'b1, 1'b0);
+    watch_ready_after_reset();
     check_rest();
   endtask
 

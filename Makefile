@@ -101,8 +101,17 @@ slice-global-route: slice-cts
 slice-detail-route: slice-global-route
 	$(call slice_stage,detail_route,$(SLICE_BUILD)/global_route.odb flow/common/fill.tcl)
 
+# Extraction, and where slack is missed one ECO round in a session of its own,
+# then extraction again.
 slice-final: slice-detail-route
-	$(call slice_stage,final,$(SLICE_BUILD)/detail_route.odb $(SLICE_FUNC_SDC) flow/common/extract.tcl flow/common/fill.tcl)
+	@$(STAGE) --name hje_slice/final --log $(SLICE_BUILD)/final.log --outputs $(SLICE_BUILD)/final.odb \
+	  --inputs $(SLICE_BUILD)/detail_route.odb $(SLICE_FUNC_SDC) flow/hje_slice/final.tcl flow/hje_slice/eco.tcl \
+	    flow/hje_slice/settings.tcl flow/common/extract.tcl flow/common/fill.tcl $(COMMON_TCL) \
+	  --values "$(OPENROAD_VERSION)" \
+	  -- "$(SLICE_OPENROAD) flow/hje_slice/final.tcl && \
+	    if [ -f $(SLICE_BUILD)/final_eco_needed ]; then \
+	      $(SLICE_OPENROAD) flow/hje_slice/eco.tcl && \
+	      FINAL_PASS=eco $(SLICE_OPENROAD) flow/hje_slice/final.tcl; fi"
 
 # The fakerams have LEF views only, so their cells stay empty in the stream.
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -219,6 +228,19 @@ slice-floorplan-check-faults:
 
 # Layout targets that sign-off does not measure
 include scripts/layout.mk
+
+# The top's bump feed points in its sign-off configuration, against their generator
+.PHONY: bump-sources-check bump-sources-check-faults
+bump-sources-check:
+	$(PYTHON) scripts/bump_sources.py --check signoff/hje_top.toml
+
+bump-sources-check-faults:
+	@mkdir -p build/bumpcheck
+	@sed '0,/\["M9", 8.2, 7.0\]/s//["M9", 9.2, 7.0]/' signoff/hje_top.toml > build/bumpcheck/moved.toml
+	@if cmp -s signoff/hje_top.toml build/bumpcheck/moved.toml; then echo "fault moved: not planted"; exit 1; fi
+	@if $(PYTHON) scripts/bump_sources.py --check build/bumpcheck/moved.toml; then \
+	  echo "fault moved: missed, the check passed"; exit 1; fi
+	@echo "fault moved: caught"
 
 # Sign-off
 #

@@ -509,8 +509,11 @@ leaves at least four tracks per pin on each layer. The 292 north pins have the
 
 Power is on M8 and M9 over the whole die. Each rail is fed at bump sites on a
 50 µm grid, six columns by nine rows per rail, with the ground sites 25 µm east
-of the supply sites. Each bump is entered as a sign-off power source at the
-points of the M9 straps under its pad. The top drops to the slices' M6 straps
+of the supply sites. The first supply site is at (8.2, 15.0) µm, centred on an
+M9 VDD strap, and the pads are 16 µm across. Each bump is entered as a
+sign-off power source at points 2 µm apart along the M9 straps of its net under
+its pad (``scripts/bump_sources.py`` writes them into the top's sign-off
+configuration). The top drops to the slices' M6 straps
 through M7 vias, and its own rows in the spine and notches get rails and straps
 of their own up to M6.
 

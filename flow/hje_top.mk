@@ -89,8 +89,17 @@ top-global-route: top-cts
 top-detail-route: top-global-route
 	$(call top_stage,detail_route,$(TOP_BUILD)/global_route.odb flow/common/fill.tcl)
 
+# Extraction, and where slack is missed one ECO round in a session of its own,
+# then extraction again.
 top-final: top-detail-route
-	$(call top_stage,final,$(TOP_BUILD)/detail_route.odb $(TOP_FUNC_SDC) flow/common/extract.tcl flow/common/fill.tcl)
+	@$(STAGE) --name hje_top/final --log $(TOP_BUILD)/final.log --outputs $(TOP_BUILD)/final.odb \
+	  --inputs $(TOP_BUILD)/detail_route.odb $(TOP_FUNC_SDC) $(TOP_VIEWS) flow/hje_top/final.tcl \
+	    flow/hje_top/eco.tcl flow/hje_top/report.tcl flow/common/extract.tcl flow/common/fill.tcl $(TOP_ROUTE_TCL) \
+	  --values "$(OPENROAD_VERSION)" \
+	  -- "$(TOP_OPENROAD) flow/hje_top/final.tcl && \
+	    if [ -f $(TOP_BUILD)/final_eco_needed ]; then \
+	      $(TOP_OPENROAD) flow/hje_top/eco.tcl && \
+	      FINAL_PASS=eco $(TOP_OPENROAD) flow/hje_top/final.tcl; fi"
 
 # The slice's own stream replaces its abstract.
 top-gds: top-final slice-gds

@@ -483,13 +483,15 @@ item macro_orientation {
 # Scan chains
 #
 # Each chain is walked from its scan input through SI and the flop's output. Buffers
-# and inverters that repair or hold fixing put on a chain are walked through.
+# and inverters that repair or hold fixing put on a chain, and the buffers in front
+# of the scan_out ports, are walked through.
 proc is_flop {master} {
   return [regexp {^(SDF|DFF|ASYNC_DFF|DHL|DLL)} [$master getName]]
 }
 
 proc chain_step {net} {
   set loads {}
+  set ports [lmap bterm [$net getBTerms] {$bterm getName}]
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] ne "INPUT"} continue
     set inst [$iterm getInst]
@@ -499,13 +501,14 @@ proc chain_step {net} {
     } elseif {[regexp {^(BUF|HB|INV)} [$master getName]]} {
       foreach output [$inst getITerms] {
         if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
-          lassign [chain_step [$output getNet]] more ports
+          lassign [chain_step [$output getNet]] more more_ports
           lappend loads {*}$more
+          lappend ports {*}$more_ports
         }
       }
     }
   }
-  return [list $loads [lmap bterm [$net getBTerms] {$bterm getName}]]
+  return [list $loads $ports]
 }
 
 item scan_chains {

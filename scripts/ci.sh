@@ -13,6 +13,8 @@ signoff_step() {
 }
 
 step model python3 model/test_model.py
+step bump-sources make bump-sources-check
+step bump-sources-faults make bump-sources-check-faults
 step slice-function signoff_step signoff/hje_slice.toml build/signoff/ci_slice_function --only lock,design,bench,mutants,coverage
 step top-function signoff_step signoff/hje_top.toml build/signoff/ci_top_function --only lock,design,bench,mutants,coverage
 step slice-global-place make slice-global-place THREADS="$threads"

@@ -30,6 +30,20 @@ proc cell_snapshot {} {
   return $snapshot
 }
 
+# Placed standard cells with the location and master of the snapshot
+proc unchanged_cells {snapshot} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {![dict exists $snapshot $name]} continue
+    if {[lindex [dict get $snapshot $name] 0] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
 # Signal nets of cells that are new, moved or resized since the snapshot
 proc touched_nets {snapshot} {
   set nets [dict create]
@@ -58,15 +72,30 @@ proc touched_nets {snapshot} {
   return [dict values $nets]
 }
 
-# One round of repair on the routed database: the edits, then the touched nets again
-# A top wraps placement in its own command (legalize), which takes a script.
-proc eco_round {fill_cells spef setup_margin hold_margin {legalize eval}} {
+# One round of repair on the routed database, in a session that read the database
+# as written before extraction and the extracted SPEF: the edits, then the touched
+# nets again. A top wraps placement in its own command (legalize), which takes a
+# script.
+proc eco_round {fill_cells setup_margin hold_margin {legalize eval}} {
   remove_fillers
   set before [cell_snapshot]
   global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
   repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+
+  # Only new and resized cells may move, a site away from their neighbours. The
+  # router stopped on a flop's pin without access (DRT-1231) when a new buffer
+  # abutted it.
+  set locked [unchanged_cells $before]
+  foreach inst $locked {
+    $inst setPlacementStatus LOCKED
+  }
+  set_placement_padding -global -left 1 -right 1
   $legalize detailed_placement
+  set_placement_padding -global -left 0 -right 0
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   set nets [touched_nets $before]
   puts "eco: [llength $nets] nets rerouted"
   foreach net $nets {
@@ -80,7 +109,27 @@ proc eco_round {fill_cells spef setup_margin hold_margin {legalize eval}} {
   $legalize [list filler_placement $fill_cells]
   global_connect
   write_routed_views
-  extract_corners $spef
+}
+
+# The ECO session reads the SPEF of the extraction that asked for it.
+proc read_corner_spefs {spef {corners {slow fast}}} {
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Names that the flow gave with a plain bracket inside, such as scan_out[0]_buffer,
+# come back from the SPEF escaped and no longer match, so the index becomes _0.
+proc rename_bracketed_names {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach object [concat [$block getInsts] [$block getNets]] {
+    set name [$object getName]
+    if {![regexp {(^|[^\\])\[[0-9]+\][^\[]} $name]} continue
+    $object rename [regsub -all {\[([0-9]+)\]} $name {_\1}]
+    incr renamed
+  }
+  puts "final: $renamed names with inner brackets renamed"
 }
 
 # A net that shares its name with an instance breaks the Verilog netlist, which

@@ -30,9 +30,12 @@ foreach inst [$block getInsts] {
 
 # The tree builder finds no layout for its dummy loads in this kit (CTS-0118), so it
 # goes without them.
+# Clusters span at most 25 um: at 40, one leaf of the compare pipeline reached flops
+# on both sides of an entry bank, and six of its pins saw 71.6 ps of slew at TT
+# against 60 (run slice-routed-2).
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
-  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 -dont_use_dummy_load
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 25 -dont_use_dummy_load
 
 # Leaves are the buffers of the ungated tree, reached from the clock port through
 # buffers alone, that drive register clock pins.

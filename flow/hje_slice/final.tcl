@@ -1,4 +1,4 @@
-# hje_slice extraction, ECO rounds on the routed database while slack is missed, hand-off views
+# hje_slice extraction and hand-off views, after at most one ECO round
 
 source flow/common/platform.tcl
 source flow/common/report.tcl
@@ -6,36 +6,50 @@ source flow/common/checks.tcl
 source flow/common/extract.tcl
 source flow/common/fill.tcl
 
+# The first pass reads the routed database; the pass after an ECO round reads the
+# database that the round wrote.
 set build_dir $::env(BUILD_DIR)
-read_db $build_dir/detail_route.odb
+set pass [expr {[info exists ::env(FINAL_PASS)] ? $::env(FINAL_PASS) : "first"}]
+set eco_flag $build_dir/final_eco_needed
+file delete $eco_flag
+if {$pass eq "first"} {
+  file delete $build_dir/final_eco_failed
+}
+if {$pass eq "first"} {
+  read_db $build_dir/detail_route.odb
+} else {
+  read_db $build_dir/final.odb
+}
 source flow/hje_slice/settings.tcl
 read_repair_corners $slice_macros
 set ::clock_tree_built 1
 read_sdc_strict $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
+set_platform_rc
 set_dont_use $dont_use_cells
 
-rename_clashing_nets
 set ::routed_path $build_dir/final
-write_routed_views
+if {$pass eq "first"} {
+  rename_bracketed_names
+  rename_clashing_nets
+  write_routed_views
+}
 
 set spef $build_dir/final.spef
 extract_corners $spef
-set_routing_layers -signal M2-M6 -clock M4-M6
 
 # ECO
 #
-# A round repairs on extracted parasitics and reroutes only the nets it touched. One
-# round at most, since each one costs a detailed route.
-set eco_rounds 0
+# Extraction leaves the wires unfit for routing, so a round runs in a session of its
+# own (eco.tcl) on the database written above. One round at most, since each one
+# costs a detailed route.
 lassign [worst_slacks] setup_slack hold_slack
-puts [format "final: routed setup %.1f ps, hold %.1f ps" [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}]]
-while {($setup_slack < 0 || $hold_slack < 0) && $eco_rounds < 1} {
-  incr eco_rounds
-  eco_round $fill_cells $spef 5 5
-  lassign [worst_slacks] setup_slack hold_slack
-  puts [format "final: after ECO round %d setup %.1f ps, hold %.1f ps" $eco_rounds \
-    [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}]]
+puts [format "final: %s pass, setup %.1f ps, hold %.1f ps" $pass \
+  [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}]]
+if {$pass eq "first" && ($setup_slack < 0 || $hold_slack < 0)} {
+  close [open $eco_flag w]
+  puts "final: ECO round needed"
+  exit
 }
 
 check_placement -verbose
@@ -49,5 +63,8 @@ write_sdc $build_dir/final.sdc
 write_stage_report final $build_dir/final.rpt 10 read
 write_clock_report $build_dir/final.rpt
 set report [open $build_dir/final.rpt a]
-puts $report "eco_rounds $eco_rounds"
+puts $report "eco_rounds [expr {$pass eq "first" ? 0 : 1}]"
+if {[file exists $build_dir/final_eco_failed]} {
+  puts $report "eco_round failed"
+}
 close $report

@@ -12,9 +12,39 @@ read_sdc_strict $::env(FUNC_SDC)
 set_platform_rc
 set_dont_use $dont_use_cells
 
+# Scan output buffers
+#
+# Each scan_out port gets a buffer beside the chain's last flop, so that the port
+# is driven by a buffer and the flop's output carries no port load.
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match scan_out* $name]} continue
+  set net [$bterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "$name has no driver"
+  }
+  lassign [$driver getAvgXY] found x y
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] ${name}_buffer]
+  set buffered [odb::dbNet_create $block ${name}_buffer]
+  $bterm disconnect
+  $bterm connect $buffered
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+}
+global_connect
+
 # Repair and legalize
+#
+# Repair leaves a net under case analysis alone, so scan_en is freed while repair
+# runs: it then gets a buffer tree for its slew at every flop and clock gate. The
+# functional constraints hold it low again afterwards.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -511,8 +511,14 @@ repair_timing -setup -setup_margin 15 -skip_last_gasp
 
 # Hold repair needs more buffers here than the tool allows by default: the register
 # files want 50 ps of hold on every input, and many shift paths join neighbouring
-# flops of different clock groups.
-repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 60
+# flops of different clock groups. Hold repair may not break setup: allowed to, it
+# put three buffers on m_axis_result_tready ahead of its fanout, and the u_merge
+# clock gates, clocked 170 ps before the registers, missed setup by 59.9 ps (run
+# top-cts-1).
+repair_timing -hold -hold_margin 10 -max_buffer_percent 60
+
+# What the first pass left, at a cost to setup
+repair_timing -hold -hold_margin 0 -allow_setup_violations -max_buffer_percent 60
 with_slices_as_cover {
   detailed_placement
   check_placement -verbose

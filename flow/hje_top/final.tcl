@@ -1,31 +1,42 @@
-# Top level extraction, ECO rounds on the routed database while slack is missed, hand-off views
-set input_db detail_route.odb
+# Top level extraction and hand-off views, after at most one ECO round
+
+# The first pass reads the routed database; the pass after an ECO round reads the
+# database that the round wrote.
+set pass [expr {[info exists ::env(FINAL_PASS)] ? $::env(FINAL_PASS) : "first"}]
+set input_db [expr {$pass eq "first" ? "detail_route.odb" : "final.odb"}]
 source flow/hje_top/corners.tcl
 source flow/hje_top/geometry.tcl
+source flow/hje_top/report.tcl
 source flow/common/extract.tcl
 source flow/common/fill.tcl
 
-rename_clashing_nets
+set eco_flag $build/final_eco_needed
+file delete $eco_flag
+if {$pass eq "first"} {
+  file delete $build/final_eco_failed
+}
 set ::routed_path $build/final
-write_routed_views
+if {$pass eq "first"} {
+  rename_bracketed_names
+  rename_clashing_nets
+  write_routed_views
+}
 
 set spef $build/final.spef
 extract_corners $spef
-set_routing_layers -signal M2-M7 -clock M4-M7
 
 # ECO
 #
-# The slices' wiring sits inside their abstracts, so the top's own nets are all that
-# a round reroutes. One round at most, since each one costs a detailed route.
-set eco_rounds 0
+# Extraction leaves the wires unfit for routing, so a round runs in a session of its
+# own (eco.tcl) on the database written above. The slices' wiring sits inside their
+# abstracts, so the top's own nets are all that a round reroutes.
 lassign [worst_slacks] setup_slack hold_slack
-puts [format "final: routed setup %.1f ps, hold %.1f ps" [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}]]
-while {($setup_slack < 0 || $hold_slack < 0) && $eco_rounds < 1} {
-  incr eco_rounds
-  eco_round $fill_cells $spef 5 5 with_slices_as_cover
-  lassign [worst_slacks] setup_slack hold_slack
-  puts [format "final: after ECO round %d setup %.1f ps, hold %.1f ps" $eco_rounds \
-    [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}]]
+puts [format "final: %s pass, setup %.1f ps, hold %.1f ps" $pass \
+  [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}]]
+if {$pass eq "first" && ($setup_slack < 0 || $hold_slack < 0)} {
+  close [open $eco_flag w]
+  puts "final: ECO round needed"
+  exit
 }
 
 check_slice_outlines
@@ -40,5 +51,8 @@ write_stage_report final $build/final.rpt 10 read
 write_clock_report $build/final.rpt
 write_top_notes $build/final.rpt
 set report [open $build/final.rpt a]
-puts $report "eco_rounds $eco_rounds"
+puts $report "eco_rounds [expr {$pass eq "first" ? 0 : 1}]"
+if {[file exists $build/final_eco_failed]} {
+  puts $report "eco_round failed"
+}
 close $report

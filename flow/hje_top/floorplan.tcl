@@ -205,7 +205,7 @@ place_pin -pin_name clk -layer M5 -location [list [expr {$clock_x - 10 * $m5_pit
 place_pin -pin_name clk_reg -layer M5 -location [list [expr {$clock_x + 10 * $m5_pitch}] 0.15] -pin_size {0.024 0.3}
 set_io_pin_constraint -pin_names [get_ports m_axis_result_*] -region top:$spine_left-$spine_right
 set_io_pin_constraint -pin_names [get_ports -filter "name !~ m_axis_result_* && name !~ clk*"] -region bottom:$spine_left-$spine_right
-place_pins -hor_layers M4 -ver_layers {M3 M5} -corner_avoidance 0 -min_distance 0.096
+place_pins -hor_layers M4 -ver_layers {M3 M5} -corner_avoidance 0 -min_distance $pin_spacing
 
 # power grid
 source flow/hje_top/pdn.tcl

@@ -65,6 +65,12 @@ if {$notch_width < 10.0 || $notch_height < 30.0} {
 # top level
 set edge_margin 1.0
 set spine_width 35.0
+
+# About 400 ports share the spine's south edge on M3 and M5. At 0.096 um apart the
+# pin placer packed them beside their cells, up to 39 in 2 um, and global route
+# overflowed across that stretch of the edge (run top-cts-1). At 0.144 um they
+# spread over the whole edge.
+set pin_spacing 0.144
 set channel_height 9.6
 set channel_limit 10.0
 set die_width [snap_up [expr {2 * $edge_margin + 2 * $slice_width + $spine_width}] $site_width]

@@ -12,7 +12,9 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10 -skip_last_gasp
-repair_timing -hold -hold_margin 10 -allow_setup_violations
+# Hold first without touching setup, then what is left at any cost to setup.
+repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 0 -allow_setup_violations
 with_slices_as_cover {
   detailed_placement
   check_placement -verbose

@@ -62,12 +62,18 @@ if {[llength [$reset_group getInsts]] != 3} {
   error "expected the two synchronizer stages and the bypass mux, found [llength [$reset_group getInsts]] cells"
 }
 
+# tie cells
+# Synthesis leaves one tie cell for each constant, and the TIEHI net then ran across
+# the die to 1,031 macro and flop pins (run top-cts-2). Each load gets its own.
+repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
+repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
+
 # global placement, then the pins again once the cells have found their places
 set place_density 0.55
 with_slices_as_cover {
   global_placement -skip_io -density $place_density
 }
-place_pins -hor_layers M4 -ver_layers {M3 M5} -corner_avoidance 0 -min_distance 0.096
+place_pins -hor_layers M4 -ver_layers {M3 M5} -corner_avoidance 0 -min_distance $pin_spacing
 with_slices_as_cover {
   global_placement -density $place_density
 }
@@ -76,9 +82,13 @@ source flow/hje_top/scan.tcl
 check_constrained
 
 # repair
+# Repair leaves a net under case analysis alone, so scan_en is freed while repair
+# runs and gets a buffer tree to its 7,325 pins.
 estimate_parasitics -placement
 buffer_ports
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 20
 
 # legalization

@@ -1,0 +1,21 @@
+# Top level ECO round on the routed database, timed on its extracted parasitics
+set input_db final.odb
+source flow/hje_top/corners.tcl
+source flow/hje_top/geometry.tcl
+source flow/common/extract.tcl
+source flow/common/fill.tcl
+
+read_corner_spefs $build/final.spef
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set ::routed_path $build/final
+
+# A round that fails leaves the routed database as it was, and the final pass then
+# reports the slack that the round could not mend.
+if {[catch {eco_round $fill_cells 5 5 with_slices_as_cover} message]} {
+  puts "eco: the round failed: $message"
+  close [open $build/final_eco_failed w]
+  exit
+}
+check_slice_outlines
+check_supplies

@@ -92,3 +92,30 @@ timing rests on typical-only views, so every slack here is an estimate.
      - 119
      - not run
      - 5,323
+   * - `slice-routed-3 <2026-12-25-slice-routed-3.rst>`_
+     - hje_slice
+     - GDS and sign-off; ECO round failed (DRT-1231)
+     - +30.7
+     - 0
+     - -31.6 ps
+     - 0
+     - 0
+     - 3,902 (taps aside)
+   * - `top-cts-2 <2026-12-25-top-routed.rst>`_
+     - hje_top
+     - detailed route, second pass, stopped
+     - +19.1 at global route
+     - 0
+     - -11.6 ps at global route
+     - 0
+     - 2,212 (stopped)
+     - 5,539
+   * - `top-routed-1 <2026-12-25-top-routed.rst>`_
+     - hje_top
+     - detailed route, not finished
+     - +20.8 at global route
+     - 0
+     - -11.9 ps at global route
+     - 0
+     - 39 in its sixth pass
+     - 5,532

@@ -5,6 +5,8 @@ Run 3 of ``hje_slice``, by ``make slice-gds slice-abstract THREADS=8`` on the
 outline and netlist of run 2, from the power grid on. It takes the fixes for the
 three checks that run 2 left open.
 
+.. image:: hje_slice_routed.png
+
 .. list-table::
    :header-rows: 1
 

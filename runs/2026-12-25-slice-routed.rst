@@ -5,7 +5,7 @@ The first pass of ``hje_slice`` through the clock tree, global and detailed
 routing, extraction and stream-out, by ``make slice-gds THREADS=10`` (routing)
 after ``make slice-global-route`` at 6 threads. It ran twice on the frozen RTL.
 
-.. image:: hje_slice_routed.png
+.. image:: hje_slice_routed_2.png
 
 Run 1: the trial outline
 ------------------------

@@ -226,8 +226,21 @@ module hje_build_unit (
   assign build_idle = !clearing && !read_phase && !write_phase;
   assign busy = !build_idle || link_phase;
 
-  assert property (@(posedge clk) disable iff (!reset_n) !lookup_start || build_idle);
-  assert property (@(posedge clk) disable iff (!reset_n) !(lookup_read && (clearing || write_phase)));
-  assert property (@(posedge clk) disable iff (!reset_n) !(lookup_data && link_phase));
+`ifndef SYNTHESIS
+  // The checks wait for the first reset, since a simulation may start any register
+  // from any value, reset_n too.
+  logic checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n)
+      checks_on <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_n || !checks_on) !lookup_start || build_idle);
+  assert property (@(posedge clk) disable iff (!reset_n || !checks_on) !(lookup_read && (clearing || write_phase)));
+  assert property (@(posedge clk) disable iff (!reset_n || !checks_on) !(lookup_data && link_phase));
+`endif
 
 endmodule

@@ -210,11 +210,24 @@ module hje_chain_walker #(
   assign entry_end = !entry_read || !link_valid;
   assign link_arrive = entry_context & {NUM_CONTEXTS{entry_read && link_valid}};
 
-  assert property (@(posedge clk) disable iff (!reset_n) (pick_context & (pick_context - LOWEST)) == '0);
-  assert property (@(posedge clk) disable iff (!reset_n) pick_valid == |pick_context);
-  assert property (@(posedge clk) disable iff (!reset_n) !(pick_pointer && pick_head) && !(pick_pointer && pick_link) && !(pick_head && pick_link));
-  assert property (@(posedge clk) disable iff (!reset_n) !pick_head || pick_context == head_context);
-  assert property (@(posedge clk) disable iff (!reset_n) !pick_link || (entry_read && pick_context == entry_context));
-  assert property (@(posedge clk) disable iff (!reset_n) !(|issue_bank && (|entry_write_bank || |link_write_bank)));
+`ifndef SYNTHESIS
+  // The checks wait for the first reset, since a simulation may start any register
+  // from any value, reset_n too.
+  logic checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n)
+      checks_on <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_n || !checks_on) (pick_context & (pick_context - LOWEST)) == '0);
+  assert property (@(posedge clk) disable iff (!reset_n || !checks_on) pick_valid == |pick_context);
+  assert property (@(posedge clk) disable iff (!reset_n || !checks_on) !(pick_pointer && pick_head) && !(pick_pointer && pick_link) && !(pick_head && pick_link));
+  assert property (@(posedge clk) disable iff (!reset_n || !checks_on) !pick_head || pick_context == head_context);
+  assert property (@(posedge clk) disable iff (!reset_n || !checks_on) !pick_link || (entry_read && pick_context == entry_context));
+  assert property (@(posedge clk) disable iff (!reset_n || !checks_on) !(|issue_bank && (|entry_write_bank || |link_write_bank)));
+`endif
 
 endmodule

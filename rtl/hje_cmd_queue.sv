@@ -106,8 +106,21 @@ module hje_cmd_queue (
   assign idle = empty && !capture_valid;
 
   // The capture register holds a command that already took a credit.
-  assert property (@(posedge clk) disable iff (!reset_n) count + {3'd0, capture_valid} <= 4'd8);
-  assert property (@(posedge clk) disable iff (!reset_n) !pop || head_valid);
-  assert property (@(posedge clk) disable iff (!reset_n) empty == (count == 4'd0));
+`ifndef SYNTHESIS
+  // The checks wait for the first reset, since a simulation may start any register
+  // from any value, reset_n too.
+  logic checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n)
+      checks_on <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_n || !checks_on) count + {3'd0, capture_valid} <= 4'd8);
+  assert property (@(posedge clk) disable iff (!reset_n || !checks_on) !pop || head_valid);
+  assert property (@(posedge clk) disable iff (!reset_n || !checks_on) empty == (count == 4'd0));
+`endif
 
 endmodule

@@ -115,9 +115,22 @@ module hje_probe_contexts #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (!reset_n) !allocate || context_free);
-  assert property (@(posedge clk) disable iff (!reset_n) ((release_context | match_set | issue_context) & ~busy) == '0);
-  assert property (@(posedge clk) disable iff (!reset_n) ((head_arrive | link_arrive) & ~busy) == '0);
-  assert property (@(posedge clk) disable iff (!reset_n) (head_arrive & link_arrive) == '0);
+`ifndef SYNTHESIS
+  // The checks wait for the first reset, since a simulation may start any register
+  // from any value, reset_n too.
+  logic checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n)
+      checks_on <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_n || !checks_on) !allocate || context_free);
+  assert property (@(posedge clk) disable iff (!reset_n || !checks_on) ((release_context | match_set | issue_context) & ~busy) == '0);
+  assert property (@(posedge clk) disable iff (!reset_n || !checks_on) ((head_arrive | link_arrive) & ~busy) == '0);
+  assert property (@(posedge clk) disable iff (!reset_n || !checks_on) (head_arrive & link_arrive) == '0);
+`endif
 
 endmodule

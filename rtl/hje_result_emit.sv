@@ -113,9 +113,22 @@ module hje_result_emit #(
   assign credits_one = credits != 7'd0;
   assign credits_two = |credits[6:1];
 
-  assert property (@(posedge clk) disable iff (!reset_n) credits <= RESULT_CREDITS);
-  assert property (@(posedge clk) disable iff (!reset_n) !(credits == 7'd0 && (issue_fire || end_tag)));
-  assert property (@(posedge clk) disable iff (!reset_n) !(end_tag && (pair_valid || issue_fire)));
-  assert property (@(posedge clk) disable iff (!reset_n) (join_select & (join_select - 4'd1)) == 4'd0 && join_select != 4'd0);
+`ifndef SYNTHESIS
+  // The checks wait for the first reset, since a simulation may start any register
+  // from any value, reset_n too.
+  logic checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n)
+      checks_on <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_n || !checks_on) credits <= RESULT_CREDITS);
+  assert property (@(posedge clk) disable iff (!reset_n || !checks_on) !(credits == 7'd0 && (issue_fire || end_tag)));
+  assert property (@(posedge clk) disable iff (!reset_n || !checks_on) !(end_tag && (pair_valid || issue_fire)));
+  assert property (@(posedge clk) disable iff (!reset_n || !checks_on) (join_select & (join_select - 4'd1)) == 4'd0 && join_select != 4'd0);
+`endif
 
 endmodule

@@ -20,11 +20,11 @@ ROWS = 9
 PAD = 16.0
 POINT_STEP = 2.0
 
-# M9 straps, as the top's grid lays them: 1.6 um wide every 25 um, with VSS centred
+# M9 straps, as the top's grid lays them: 1.6 um wide every 12.5 um, with VSS centred
 # on the offset and VDD one width and one spacing east of it.
 STRAP_WIDTH = 1.6
 STRAP_SPACING = 1.6
-STRAP_PITCH = 25.0
+STRAP_PITCH = 12.5
 STRAP_OFFSET = 5.0
 
 BEGIN = "# bump feed points, written by scripts/bump_sources.py"

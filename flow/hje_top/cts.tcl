@@ -128,7 +128,10 @@ foreach iterm $memory_pins {
 # branch feeds the spine tap, where the tool's tree starts, and the other runs up
 # and down, through a repeater halfway each way, to buffers beside the four slice
 # clock pins, which lie at equal distances above and below the root.
-create_ndr -name clock_trunk -width {*2} -spacing {*2}
+# The trunk keeps the default width: at double width its wires met their vias in
+# shapes that are not rectangles, and the router left 36 rect-only markers on the
+# trunk nets (run top-routed-2).
+create_ndr -name clock_trunk -spacing {*2}
 set trunk_nets [list $clock_net]
 foreach iterm [concat $slice_pins $spine_pins] {
   $iterm disconnect
@@ -205,9 +208,12 @@ set tree_nets [concat $spine_net [gated_nets $spine_net] $register_net [gated_ne
 create_clock -name clk -period [get_property [get_clocks clk] period] [get_pins clk_spine/Y]
 
 # Dummy loads are left out: the tool looks their inverter up in the wrong corner's
-# library and stops (CTS-0118).
+# library and stops (CTS-0118). Clusters span at most 30 um: with the tool's default,
+# leaves of the FIFO input registers spread over 60 to 90 um of the notches, and 99
+# clock pins saw up to 110 ps of slew at TT against 60 (run top-routed-2).
 clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}]] \
-  -root_buf $trunk_buffer -buf_list $tree_buffers -dont_use_dummy_load
+  -root_buf $trunk_buffer -buf_list $tree_buffers -dont_use_dummy_load \
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 30
 puts "cts: trees built in [expr {[clock seconds] - $start_time}] s"
 
 # Tree walk

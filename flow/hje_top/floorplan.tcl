@@ -205,7 +205,12 @@ place_pin -pin_name clk -layer M5 -location [list [expr {$clock_x - 10 * $m5_pit
 place_pin -pin_name clk_reg -layer M5 -location [list [expr {$clock_x + 10 * $m5_pitch}] 0.15] -pin_size {0.024 0.3}
 set_io_pin_constraint -pin_names [get_ports m_axis_result_*] -region top:$spine_left-$spine_right
 set_io_pin_constraint -pin_names [get_ports -filter "name !~ m_axis_result_* && name !~ clk*"] -region bottom:$spine_left-$spine_right
-place_pins -hor_layers M4 -ver_layers {M3 M5} -corner_avoidance 0 -min_distance $pin_spacing
+# Other pins keep 1 um from the clock pins, since the clock's wire keeps double
+# spacing and the router left a spacing marker at a neighbour's pin (run top-routed-2).
+set clock_keepout [format "bottom:%.3f-%.3f" [expr {$clock_x - 10 * $m5_pitch - 1.0}] \
+  [expr {$clock_x + 10 * $m5_pitch + 1.0}]]
+place_pins -hor_layers M4 -ver_layers {M3 M5} -corner_avoidance 0 -min_distance $pin_spacing \
+  -exclude $clock_keepout
 
 # power grid
 source flow/hje_top/pdn.tcl

@@ -116,9 +116,40 @@ proc stitch_chain {index elements} {
     set previous $element
   }
   set port [$::block findBTerm "scan_out\[$index\]"]
+  set tied_net [$port getNet]
   $port disconnect
   $port connect $net
+  remove_tie $tied_net
   return $latches
+}
+
+# Synthesis ties each scan_out port low through a buffer. Once the port leaves
+# that net, the buffer and its tie cell drive nothing, but the netlist writer would
+# still name the old net after the port and give the port a second driver.
+proc remove_tie {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set loads 0
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || $driver eq "NULL"} {
+      break
+    }
+    set input_net NULL
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input_net [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input_net
+  }
 }
 
 proc chain_summary {index elements latches} {

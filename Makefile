@@ -102,15 +102,18 @@ slice-detail-route: slice-global-route
 	$(call slice_stage,detail_route,$(SLICE_BUILD)/global_route.odb flow/common/fill.tcl)
 
 # Extraction, and where slack is missed or the router left violations one ECO
-# round in a session of its own, then extraction again. FINAL_ECO=0 skips the round.
+# round in a session of its own, then extraction again. FINAL_ECO=0 skips the round,
+# SLICE_FINAL_ECO and TOP_FINAL_ECO set it for one level.
 FINAL_ECO ?= 1
+SLICE_FINAL_ECO ?= $(FINAL_ECO)
+TOP_FINAL_ECO ?= $(FINAL_ECO)
 slice-final: slice-detail-route
 	@$(STAGE) --name hje_slice/final --log $(SLICE_BUILD)/final.log --outputs $(SLICE_BUILD)/final.odb \
 	  --inputs $(SLICE_BUILD)/detail_route.odb $(SLICE_FUNC_SDC) flow/hje_slice/final.tcl flow/hje_slice/eco.tcl \
 	    flow/common/eco_attempts.sh \
 	    flow/hje_slice/settings.tcl flow/common/extract.tcl flow/common/fill.tcl $(COMMON_TCL) \
-	  --values "$(OPENROAD_VERSION)" "FINAL_ECO=$(FINAL_ECO)" \
-	  -- "FINAL_ECO=$(FINAL_ECO) $(SLICE_OPENROAD) flow/hje_slice/final.tcl && \
+	  --values "$(OPENROAD_VERSION)" "FINAL_ECO=$(SLICE_FINAL_ECO)" \
+	  -- "FINAL_ECO=$(SLICE_FINAL_ECO) $(SLICE_OPENROAD) flow/hje_slice/final.tcl && \
 	    if [ -f $(SLICE_BUILD)/final_eco_needed ]; then \
 	      flow/common/eco_attempts.sh $(SLICE_BUILD) '$(SLICE_OPENROAD) flow/hje_slice/eco.tcl' && \
 	      FINAL_PASS=eco $(SLICE_OPENROAD) flow/hje_slice/final.tcl; fi"

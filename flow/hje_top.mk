@@ -95,10 +95,10 @@ top-final: top-detail-route
 	@$(STAGE) --name hje_top/final --log $(TOP_BUILD)/final.log --outputs $(TOP_BUILD)/final.odb \
 	  --inputs $(TOP_BUILD)/detail_route.odb $(TOP_FUNC_SDC) $(TOP_VIEWS) flow/hje_top/final.tcl \
 	    flow/hje_top/eco.tcl flow/common/eco_attempts.sh flow/hje_top/report.tcl flow/common/extract.tcl flow/common/fill.tcl $(TOP_ROUTE_TCL) \
-	  --values "$(OPENROAD_VERSION)" "FINAL_ECO=$(FINAL_ECO)" \
-	  -- "FINAL_ECO=$(FINAL_ECO) $(TOP_OPENROAD) flow/hje_top/final.tcl && \
+	  --values "$(OPENROAD_VERSION)" "FINAL_ECO=$(TOP_FINAL_ECO)" \
+	  -- "FINAL_ECO=$(TOP_FINAL_ECO) $(TOP_OPENROAD) flow/hje_top/final.tcl && \
 	    if [ -f $(TOP_BUILD)/final_eco_needed ]; then \
-	      flow/common/eco_attempts.sh $(TOP_BUILD) '$(TOP_OPENROAD) flow/hje_top/eco.tcl' && \
+	      flow/common/eco_attempts.sh $(TOP_BUILD) '$(TOP_OPENROAD) flow/hje_top/eco.tcl' 2 && \
 	      FINAL_PASS=eco $(TOP_OPENROAD) flow/hje_top/final.tcl; fi"
 
 # The slice's own stream replaces its abstract.

@@ -1,17 +1,23 @@
 #!/usr/bin/env bash
 # ECO round in up to three sessions. When the router stops on a pin without an
-# access point (DRT-1231), the cell that owns the pin is named in the shift file
-# and the round runs again from the same database.
-# Usage: eco_attempts.sh BUILD_DIR 'openroad command for eco.tcl'
+# access point (DRT-1231), the pin goes into the pin file and the next session
+# destroys the wires of its net as well as the touched ones. After a second stop,
+# the last session destroys every signal wire and routes again on the guides.
+# A top, whose full route takes hours, passes 2 as ATTEMPTS and so never reaches
+# the last session.
+# Usage: eco_attempts.sh BUILD_DIR 'openroad command for eco.tcl' [ATTEMPTS]
 set -u
 build=$1
 command=$2
-shift_file=$build/final_eco_shift
-rm -f "$shift_file"
+attempts=${3:-3}
+pin_file=$build/final_eco_pins
+rm -f "$pin_file"
+export ECO_REROUTE=
 
-for attempt in 1 2 3; do
+for attempt in $(seq 1 "$attempts"); do
   rm -f "$build/final_eco_failed" "$build/final_eco_drc.rpt"
   log=$build/final_eco_$attempt.log
+  echo "eco: attempt $attempt, nets beyond the touched ones: $(echo "${ECO_REROUTE:-none}" | paste -sd ' ')"
   bash -c "$command" 2>&1 | tee "$log"
   status=${PIPESTATUS[0]}
   if [ "$status" -ne 0 ]; then
@@ -20,10 +26,18 @@ for attempt in 1 2 3; do
   if [ ! -f "$build/final_eco_failed" ]; then
     exit 0
   fi
-  pin=$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' "$log" | head -n 1)
-  if [ -z "$pin" ]; then
+
+  # Any other failure ends the round, and the final pass reports it.
+  pins=$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' "$log" | sort -u)
+  if [ -z "$pins" ]; then
     exit 0
   fi
-  echo "eco: attempt $attempt stopped on $pin"
-  echo "${pin%/*}" >> "$shift_file"
+  echo "$pins" >> "$pin_file"
+  echo "$pins" | sed "s/^/eco: attempt $attempt stopped on /"
+  if [ "$attempt" -eq 1 ]; then
+    ECO_REROUTE=$(sort -u "$pin_file")
+  else
+    ECO_REROUTE=all
+  fi
 done
+echo "eco: no attempt routed"

@@ -76,38 +76,29 @@ proc touched_nets {snapshot} {
 # as written before extraction and the extracted SPEF: the edits, then the touched
 # nets again. A top wraps placement in its own command (legalize), which takes a
 # script.
-proc eco_round {fill_cells setup_margin hold_margin {legalize eval}} {
+proc eco_round {fill_cells setup_margin hold_margin {legalize eval} {padding 1}} {
   remove_fillers
   set before [cell_snapshot]
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
   repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+  mend_hold_endpoints
 
-  # Only new and resized cells may move, a site away from their neighbours. The
-  # router stopped on a flop's pin without access (DRT-1231) when a new buffer
-  # abutted it.
-  set shifted [shifted_cells]
-  set locked {}
-  foreach inst [unchanged_cells $before] {
-    if {$inst ni $shifted} {
-      lappend locked $inst
-    }
-  }
-  foreach inst $shifted {
-    lassign [$inst getLocation] x y
-    $inst setLocation [expr {$x + 2 * [site_width]}] $y
-  }
+  # Only new and resized cells may move, by default a site away from their
+  # neighbours. The router stopped on a flop's pin without access (DRT-1231) when a
+  # new buffer abutted it.
+  set locked [unchanged_cells $before]
   foreach inst $locked {
     $inst setPlacementStatus LOCKED
   }
-  set_placement_padding -global -left 1 -right 1
+  set_placement_padding -global -left $padding -right $padding
   $legalize detailed_placement
   set_placement_padding -global -left 0 -right 0
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  set nets [touched_nets $before]
+  set nets [rerouted_nets [touched_nets $before]]
   puts "eco: [llength $nets] nets rerouted"
   foreach net $nets {
     set wire [$net getWire]
@@ -120,6 +111,28 @@ proc eco_round {fill_cells setup_margin hold_margin {legalize eval}} {
   $legalize [list filler_placement $fill_cells]
   global_connect
   write_routed_views
+}
+
+# Hold repair can stop with a few endpoints still missing (RSZ-0064): it left one
+# FIFO write data pin at -1.4 ps on the extracted top of run top-routed-2. Each
+# such endpoint gets a buffer beside its pin.
+proc mend_hold_endpoints {} {
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+    lappend pins [get_property $path endpoint]
+  }
+  # The command crashes without names of our own.
+  set index 0
+  foreach pin $pins {
+    while {[[ord::get_db_block] findInst hold_mend_$index] ne "NULL"} {
+      incr index
+    }
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name hold_mend_$index -net_name hold_mend_net_$index
+  }
+  puts "eco: [llength $pins] hold endpoints given a buffer"
 }
 
 # Violations that the router left in the database that a final pass reads
@@ -147,30 +160,59 @@ proc router_violations {report} {
   return $count
 }
 
-# Cells named in the shift file, one per line, move two sites before legalization.
-# A router window that holds a pin but none of its access points stops the whole
-# route (DRT-1231, run slice-routed-3); the cell that owns the pin is moved in the
-# next attempt, so its pin falls into other windows.
-proc shifted_cells {} {
-  set cells {}
-  if {![info exists ::eco_shift_file] || ![file exists $::eco_shift_file]} {
-    return $cells
+# Nets whose wires a round destroys: the touched ones, and those that a retry names
+# in ECO_REROUTE (eco_attempts.sh), one pin a line, or all for every signal net.
+# The router can stop on a pin of an untouched net whose old wire reaches it
+# outside every access point in its window (DRT-1231). Routed again from its
+# guide, the net gets past it.
+proc rerouted_nets {touched} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach net $touched {
+    dict set nets [$net getName] $net
   }
-  set handle [open $::eco_shift_file]
-  foreach name [split [string trim [read $handle]] "\n"] {
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL"} {
-      error "eco: no cell $name to shift"
+  set reroute [expr {[info exists ::env(ECO_REROUTE)] ? [string trim $::env(ECO_REROUTE)] : ""}]
+  if {$reroute eq "all"} {
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+        dict set nets [$net getName] $net
+      }
     }
-    lappend cells $inst
+    puts "eco: every signal net rerouted"
+    return [dict values $nets]
   }
-  close $handle
-  puts "eco: [llength $cells] cells shifted"
-  return $cells
+  foreach pin [split $reroute "\n"] {
+    set pin [string trim $pin]
+    if {$pin eq ""} continue
+    set net [pin_net $pin]
+    if {$net eq "NULL"} {
+      puts "eco: no net on $pin"
+      continue
+    }
+    puts "eco: [$net getName] rerouted for $pin"
+    dict set nets [$net getName] $net
+  }
+  return [dict values $nets]
 }
 
-proc site_width {} {
-  return [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
+# Net on a pin as the router names it, instance/terminal or PIN/port
+proc pin_net {pin} {
+  set block [ord::get_db_block]
+  set owner [string range $pin 0 [expr {[string last / $pin] - 1}]]
+  set terminal [string range $pin [expr {[string last / $pin] + 1}] end]
+  if {$owner eq "PIN"} {
+    set port [$block findBTerm $terminal]
+    return [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+  }
+  set inst [$block findInst $owner]
+  if {$inst eq "NULL"} {
+    return NULL
+  }
+  set iterm [$inst findITerm $terminal]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} {
+    return NULL
+  }
+  return [$iterm getNet]
 }
 
 # The ECO session reads the SPEF of the extraction that asked for it.

@@ -18,13 +18,13 @@ read_corner_spefs $build_dir/final.spef
 set_routing_layers -signal M2-M6 -clock M5-M6
 
 set ::routed_path $build_dir/final
-set ::eco_shift_file $build_dir/final_eco_shift
 set ::routed_path_drc $build_dir/final_eco_drc.rpt
 set ::eco_route_passes 16
 
 # A round that fails leaves the routed database as it was, and the final pass then
-# reports the slack that the round could not mend.
-if {[catch {eco_round $fill_cells 5 5} message]} {
+# reports the slack that the round could not mend. Hold is repaired to 10 ps, since
+# flat timing reads hold inside the slice 4 to 6 ps worse than the slice alone.
+if {[catch {eco_round $fill_cells 5 10} message]} {
   puts "eco: the round failed: $message"
   close [open $build_dir/final_eco_failed w]
   exit

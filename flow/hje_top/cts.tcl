@@ -210,7 +210,8 @@ create_clock -name clk -period [get_property [get_clocks clk] period] [get_pins 
 # Dummy loads are left out: the tool looks their inverter up in the wrong corner's
 # library and stops (CTS-0118). Clusters span at most 30 um: with the tool's default,
 # leaves of the FIFO input registers spread over 60 to 90 um of the notches, and 99
-# clock pins saw up to 110 ps of slew at TT against 60 (run top-routed-2).
+# clock pins saw up to 110 ps of slew at TT against 60 (run top-routed-2). At 20
+# sinks a leaf gets a BUFx8, and 364 pins saw up to 127 ps (run top-routed-3).
 clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}]] \
   -root_buf $trunk_buffer -buf_list $tree_buffers -dont_use_dummy_load \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 30

@@ -38,16 +38,23 @@ set core_outside [at_mean_arrival clk]
 set register_outside [at_mean_arrival clk_reg]
 set tester_delay [expr {0.25 * 5000}]
 
-set register_inputs [get_ports {s_axil_awaddr* s_axil_awvalid s_axil_wdata* s_axil_wstrb* s_axil_wvalid s_axil_bready s_axil_araddr* s_axil_arvalid s_axil_rready rst_reg_n}]
+set register_inputs [get_ports {s_axil_awaddr* s_axil_awvalid s_axil_wdata* s_axil_wstrb* s_axil_wvalid s_axil_bready s_axil_araddr* s_axil_arvalid s_axil_rready}]
 set register_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bresp* s_axil_bvalid s_axil_arready s_axil_rdata* s_axil_rresp* s_axil_rvalid}]
 set_input_delay {*}$register_outside -max $tester_delay $register_inputs
 set_input_delay {*}$register_outside -min 0 $register_inputs
 set_output_delay {*}$register_outside -max $tester_delay $register_outputs
 set_output_delay {*}$register_outside -min 0 $register_outputs
 
-set core_inputs [get_ports {s_axis_build_tdata* s_axis_build_tvalid s_axis_build_tlast s_axis_probe_tdata* s_axis_probe_tvalid s_axis_probe_tlast m_axis_result_tready rst_n scan_in*}]
+set core_inputs [get_ports {s_axis_build_tdata* s_axis_build_tvalid s_axis_build_tlast s_axis_probe_tdata* s_axis_probe_tvalid s_axis_probe_tlast m_axis_result_tready scan_in*}]
 set core_outputs [concat [get_ports {s_axis_build_tready s_axis_probe_tready scan_out*}] $result_outputs]
 set_input_delay {*}$core_outside -max $tester_delay $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max $tester_delay $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
+
+# resets
+# As in functional mode both resets are asynchronous. The tester holds them inactive
+# through the shift, so we bound each by the three quarters of the period that the
+# tester leaves and drop the removal check.
+set_max_delay -ignore_clock_latency 3750 -from [get_ports {rst_n rst_reg_n}]
+set_false_path -hold -from [get_ports {rst_n rst_reg_n}]

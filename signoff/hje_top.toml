@@ -49,10 +49,10 @@ gds = "build/hje_slice/final.gds"
 lib = { slow = "build/hje_slice/abstract/hje_slice_slow.lib", typical = "build/hje_slice/abstract/hje_slice_typical.lib", fast = "build/hje_slice/abstract/hje_slice_fast.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "hje_slice/scan_in" = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
-reason = "the flow swaps in scan flops and stitches the chains after placement, and scan_en is low in functional mode"
+reason = "the flow swaps in scan flops and stitches the chains after placement, through the slices' scan_in pins; scan_en is low in functional mode, where the slices ignore scan_in"
 
 [[allow]]
 what = "constant_output"

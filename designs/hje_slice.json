@@ -4,6 +4,7 @@
     "rtl/hje_bucket_index.sv",
     "rtl/hje_build_unit.sv",
     "rtl/hje_chain_walker.sv",
+    "rtl/hje_checks_arm.sv",
     "rtl/hje_clock_gate.sv",
     "rtl/hje_cmd_queue.sv",
     "rtl/hje_compare_pipe.sv",

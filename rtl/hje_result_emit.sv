@@ -114,30 +114,14 @@ module hje_result_emit #(
   assign credits_two = |credits[6:1];
 
 `ifndef SYNTHESIS
-  // The checks start on the first edge after a full reset, since a simulation may
-  // start any register from any value, reset_n too, and a one-cycle low on reset_n
-  // from such a start leaves registers without reset in any state. A reset counts
-  // once reset_n has been low for four edges, the shortest core reset. disable iff
-  // reads current values and the checks read sampled ones, so the flag lags
-  // reset_n by one edge.
-  logic [2:0] reset_edges;
-  logic       reset_seen;
-  logic       checks_on;
+  // checks, armed after a full reset
+  logic checks_on;
 
-  initial begin
-    reset_edges = 3'd0;
-    reset_seen = 1'b0;
-    checks_on = 1'b0;
-  end
-
-  always @(posedge clk) begin
-    if (reset_n)
-      reset_edges <= 3'd0;
-    else if (reset_edges != 3'd4)
-      reset_edges <= reset_edges + 3'd1;
-    reset_seen <= reset_seen || reset_edges == 3'd4;
-    checks_on <= reset_seen && reset_n;
-  end
+  hje_checks_arm u_checks_arm (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .checks_on (checks_on)
+  );
 
   assert property (@(posedge clk) disable iff (!reset_n || !checks_on) credits <= RESULT_CREDITS);
   assert property (@(posedge clk) disable iff (!reset_n || !checks_on) !(credits == 7'd0 && (issue_fire || end_tag)));

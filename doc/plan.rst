@@ -513,9 +513,13 @@ of the supply sites. The first supply site is at (8.2, 15.0) µm, centred on an
 M9 VDD strap, and the pads are 16 µm across. Each bump is entered as a
 sign-off power source at points 2 µm apart along the M9 straps of its net under
 its pad (``scripts/bump_sources.py`` writes them into the top's sign-off
-configuration). The top drops to the slices' M6 straps
-through M7 vias, and its own rows in the spine and notches get rails and straps
-of their own up to M6.
+configuration). M8 and M9 straps are 12.5 µm apart. The top drops to the
+slices' M6 straps through M7 vias, and its own rows in the spine and notches
+get rails and M5 straps tied to M8. Each FIFO macro draws about 10 mA, so its
+supply pins get dense M5 straps of their own. At a 25 µm pitch the thin M5
+straps carried the notches' current up to 12 µm and the drop reached 8.2%
+(run top-routed-2); at 12.5 µm it is 2.25% on VDD and 2.29% on VSS (run
+top-routed-3).
 
 Clocking
 --------

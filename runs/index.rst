@@ -137,3 +137,12 @@ timing rests on typical-only views, so every slack here is an estimate.
      - 0
      - 39
      - 5,532 at global route
+   * - `top-routed-3 <2026-12-25-top-routed-3.rst>`_
+     - hje_top
+     - rebuilt on the routed slice's views; GDS and sign-off without DRC; ECO round stopped in legalization
+     - +27.9
+     - 0
+     - -15.3 ps
+     - 0
+     - 93
+     - 5,451 at global route

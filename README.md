@@ -14,24 +14,27 @@ hardened, L-shaped slice `hje_slice`, two placed MY on the west and two R0 on
 the east. Each slice holds 1,024 build rows in nine SRAM macros, and the spine
 keeps each slice's result FIFO in the slice's notch, 52 macros in all.
 
-![Routed top level, slices as their abstracts](runs/hje_top_routed.png)
+![Routed top level, slices as their abstracts](runs/hje_top_routed_3.png)
 
 The design is **not signed off**. The slice is routed and streamed out on its
-fixed outline (run slice-routed-4). Its sign-off run, with two pending rows
-that no longer applied removed and their checks run again, leaves two checks
-open: hold misses by 0.47 ps at FF on one SRAM write data pin, and 24 clock
-pins see more than 60 ps of slew at TT. The top is
-routed through its sixth router pass with 39 violations left, extracted and
-streamed out without an ECO round (run top-routed-2). Its first sign-off runs
-(every check but DRC) leave setup at -6.1 ps and hold at -8.8 ps, a static
-drop of 8.2% against 2.5%, clock and data slew misses, the eight `scan_out`
-ports driven twice in the netlist, and gate-level runs stopped by two RTL
-assertions that fire before reset. Every open check stands in
-`signoff/pending` with its figure.
+fixed outline (run slice-routed-4). Its sign-off run leaves two checks open:
+hold misses by 0.47 ps at FF on one SRAM write data pin, and 24 clock pins see
+more than 60 ps of slew at TT. The top was rebuilt from synthesis on the
+routed slice's views (run top-routed-3): routed through six router passes with
+93 violations left, extracted and streamed out. Its ECO round stopped in
+legalization, so the views are the routed database's. Its sign-off run
+(every check but DRC) leaves hold at -15.3 ps, 10 shorts in LVS, clock and data
+slew misses and the slice's open verdict; the static drop (2.29%), the
+`scan_out` drivers, the gate-level runs and the netlist comparisons now pass.
+Every open check stands in `signoff/pending` with its figure.
 
-The RTL is frozen as it stands at commit `e80737f`, the last commit that touched `rtl/`.
-From here an RTL change needs a reason from a report, a review or a failing
-test, named in its commit. Coverage runs in CI at both levels.
+The RTL was frozen at commit `e80737f`. Two changes followed, each with the
+failing sign-off check that called for it in its commit (`4ddbb6b`, `8cd7356`),
+and a third (`bca7439`) moved their common part into one module: the
+assertions of five slice modules now arm only after a full-length reset. They
+touch simulation only, and the synthesized slice netlist is unchanged byte for
+byte. From here an RTL change needs a reason from a report, a review or a
+failing test, named in its commit. Coverage runs in CI at both levels.
 
 ## Targets and results
 
@@ -43,22 +46,22 @@ on typical-only views and is an estimate.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.066 GHz (0.938 ns) at SS | slice routed: setup +49.3 ps, hold -0.5 ps (FF); top routed: setup -6.1 ps, hold -8.8 ps (FF), no ECO round | slice-routed-4, top-routed-2 |
+| Core clock | 1.066 GHz (0.938 ns) at SS | slice routed: setup +49.3 ps, hold -0.5 ps (FF); top routed: setup +27.9 ps, hold -15.3 ps (FF), no ECO round | slice-routed-4, top-routed-3 |
 | Probe rate, one-entry chains, all slots passing | 95 per 100 cycles or more | 100 | top bench, run `test=workload` |
 | Chain step rate with four or more ready contexts | 95 per 100 cycles or more | 100 | slice bench, run `test=chain_step` |
 | Probe latency, one-entry chain | 11 cycles at most | 9 | slice bench, run `test=latency` |
 | Slice size | about 24,000 cells | 17,226 at synthesis (`NUM_CONTEXTS` 12), 24,017 routed with taps and buffers | contexts, slice-routed-4 |
-| Top size | about 14,000 cells | 21,346 at synthesis, 36,162 routed | top-place-2, top-routed-2 |
+| Top size | about 14,000 cells | 21,346 at synthesis, 36,504 routed | top-place-2, top-routed-3 |
 | Slice utilization | 53% | 53.9% at global route (cells 3,871 um2 routed) | slice-routed-4 |
 | Slice outline | L, box 1.6 times taller than wide, notch about a fifth | 131.3 x 209.5 um, notch 58.8 x 92.9 um (19.8%) | slice-routed-2 |
-| Top die and channels | channels at most 10 um | 299.7 x 430.7 um, channel 9.6 um, spine 35.0 um | top-routed-2 |
-| SLVT share | 32% of cells at most | slice 9.2%, top 7.4%, chip 8.7%, routed | slice-routed-4, top-routed-2 |
-| Static IR drop | 3% per rail, 0.5% of it the slice's | slice 0.48% (VDD), 0.37% (VSS); top 8.19% (VDD), 7.91% (VSS) | slice-routed-4, top-routed-2 |
-| Routing, DRC, LVS | clean | slice clean; top 39 router violations, LVS passes, DRC not run | slice-routed-4, top-routed-2 |
+| Top die and channels | channels at most 10 um | 299.7 x 430.7 um, channel 9.6 um, spine 35.0 um | top-routed-3 |
+| SLVT share | 32% of cells at most | slice 9.2%, top 5.9%, chip 8.3%, routed | slice-routed-4, top-routed-3 |
+| Static IR drop | 3% per rail, 0.5% of it the slice's | slice 0.48% (VDD), 0.37% (VSS); top 2.25% (VDD), 2.29% (VSS); summed 2.73% and 2.66% | slice-routed-4, top-routed-3 |
+| Routing, DRC, LVS | clean | slice clean; top 93 router violations with 11 shorts, which LVS reports; top DRC not run | slice-routed-4, top-routed-3 |
 | Mutants caught | 85% of 30, 70% of 20 in control | slice 29 of 30 and 20 of 20; top 30 of 30 and 19 of 20 | signoff mutants, both levels |
 | Coverage | 90% of lines and branches | passes at both levels | signoff coverage, both levels |
-| Scan shift, four-state reset | every chain shifts, no unknown control output | both pass on both final netlists | slice-routed-4, top-routed-2 |
-| Flat timing, port skew at the top | see the specification | all four sessions fail: setup -6.1 ps, hold -17.2 ps at FF from the slices' `res_data` to the FIFO input registers; spine registers 12.2 ps to 1.2 ps ahead of the slices' | top-routed-2, `make flat-timing-check` |
+| Scan shift, four-state reset | every chain shifts, no unknown control output | both pass on both final netlists | slice-routed-4, top-routed-3 |
+| Flat timing, port skew at the top | see the specification | all four sessions fail on hold from the slices' `res_data` registers to the FIFO input registers: -9.0 ps at SS, -25.3 ps at FF (the top's sign-off on the slice views reads -6.2 ps); setup +33.0 ps; spine registers 17.2 ps to 1.8 ps ahead of the slices' at SS | top-routed-3, `make flat-timing-check` |
 
 ## Using it
 
@@ -94,7 +97,8 @@ input's content changes. `SLICE_VIEWS=placed` or `routed` gives the top the
 slice's views from its placement or global route, so the top can start before
 the slice is routed. `FINAL_ECO=0` makes the final stage write its views from
 the routed database without the ECO round, whose route can take longer than a
-run allows; the stage report then says `eco_round skipped`. `build/` may be a
+run allows; the stage report then says `eco_round skipped`. `SLICE_FINAL_ECO` and
+`TOP_FINAL_ECO` set it for one level. `build/` may be a
 link to a cache folder.
 
 `make signoff` builds both levels to GDS and runs `signoff run` on each, then
@@ -130,53 +134,54 @@ levels take about seven hours of routing between them, more than a session.
 ## Open points
 
 - The ECO round, which would mend the slice's 0.47 ps hold miss and the top's
-  setup, hold and slew misses, has not completed at either level. Its route
-  stopped on a pin without an access point (DRT-1231) at the slice in runs 3
-  and 4; the round now retries with the owning cell shifted two sites, which
-  has not yet run to the end. Runs slice-routed-4 and top-routed-2 were
-  finished with `FINAL_ECO=0`.
-- Clock pin slew at TT: 24 slice pins up to 171.4 ps and 99 top pins up to
-  110.5 ps, against 60. In the slice the worst leaves take registers from both
+  hold, slew and router misses, has not completed at either level. When the
+  router stops on a pin without an access point (DRT-1231), the round now
+  routes that pin's net again in a second attempt and every signal net in a
+  third. On a copy of slice run 4 the second attempt got past the pin of runs
+  3 and 4 and stopped on another (`u_queue.gen_entry[3].entry[76]`, the pin of
+  run 3); the third routed every signal net again in 2 h 18 min on 4 threads
+  and ended with no violation, setup +57.9 ps and hold +6.3 ps, and sign-off's
+  slack and electrical checks pass on that copy (clock pin slew is unchanged,
+  169.8 ps on 24 pins). The slice has not yet been rebuilt through the flow
+  with the round, so run slice-routed-4 stands. At the top, whose
+  round stops after two attempts, hold repair put 519 buffers at the FIFO
+  macros' write pins and legalized them, but the round then stopped in a second
+  legalization of every cell, which found no site for 130 cells beside the
+  north FIFO banks (DPL-0036). Runs slice-routed-4 and top-routed-3 carry no
+  ECO round.
+- Clock pin slew at TT: 24 slice pins up to 171.4 ps and 364 top pins up to
+  127.4 ps, against 60. In the slice the worst leaves take registers from both
   sides of the entry and link bank columns and route 180 um for 40 um of
-  spread; the gated groups of the compare pipeline also stand on both sides of
-  the banks, and `entry_row_low` still arrives last (454.5 ps against 121.4 ps
-  for the earliest register at SS). Clustering or placement of those registers
-  is the next step, not the routing layers.
-- The top's static drop is 8.2% against 2.5%, worst at the FIFO macros in the
-  north notches, with the bump feed points now in the configuration.
-- The top keeps 39 router violations after six passes, 36 of them rect-only
-  markers on the clock trunk that the flow draws at the spine's middle.
-- The top's scan stitch leaves the constant driver that synthesis put on each
-  `scan_out` port, so the final netlist drives each port twice; the stitch must
-  remove it.
-- Removal in shift mode misses by 62.3 ps from `rst_reg_n` to the register
-  reset synchronizer; the shift constraints time that path, the functional
-  ones do not.
-- Sign-off's equivalence check compares the slices' `scan_in` pins, which the
-  stitch rewires, and takes only top-level ports as inserted scan ports; the
-  scan-shift check stands in (pending row starting with `tool:`). Two
-  registers of `u_ingress` stay undecided in the RTL comparison.
+  spread. At the top, clustering at 20 sinks and 30 um (run top-routed-3) gave
+  leaves of up to 21 registers on a BUFx8; the 99 pins of run top-routed-2 came
+  from unclustered leaves of 60 to 90 um. Smaller clusters on a stronger buffer
+  are the next step.
+- The top keeps 93 router violations after six passes: 78 in a 6 x 4 um patch
+  of ingress logic at the spine's south end, and 15 between the new M5 supply
+  straps and result data wires at the north notches' edge. Eleven are shorts,
+  which LVS reports.
+- Hold repair at the top's global route inserts nothing on global-route
+  parasitics (RSZ-0064, runs top-routed-1 to 3), while the same repair on
+  placement or extracted parasitics works; the top leaves global route with
+  hold at -13.6 ps.
 - Hold repair adds many buffers: 5,548 in the slice (3,636 after the tree and
-  1,912 at global route) and 5,659 at the top.
+  1,912 at global route) and 1,516 at the top after the tree (5,659 in run
+  top-routed-2, whose tree was balanced to the slice's global-route views).
 - Surviving mutants: in the slice, a clock gate's test enable stuck at 1 (the
   operand register loads the same value either way, so only power differs); at
   the top, one bit of a slice's directory clear address (the clear still
   visits every word in the same time, in another order). Neither changes a port
   in functional mode.
-- Two assertions in `rtl/hje_result_emit.sv` fire at time 0 when a
-  simulation starts from a random or all-ones state, before reset has acted.
-  They now stop every gate-level run of the top in sign-off (the slice's own
-  runs pass); the assertions must wait for reset, an RTL change with that
-  failing check as its reason.
 - Sign-off's placement and macro checks read a slice as its bounding box, which
   the notch FIFOs overlap; `make top-outline-check` stands in and passes on the
   final top (pending rows starting with `tool:`, tried again with signoff
-  1.6d).
+  1.6d on run top-routed-3).
 - The top is 21,346 cells at synthesis against its 14,000 estimate, mostly
   flops of the skids, prefetch buffers and per-slice registers.
 - The scan-shift and four-state simulations are zero-delay, and the four-state
-  run covers both resets together only. Flat timing read the netlists and
-  parasitics of the top's partial sign-off run. The top's DRC deck has not
-  run.
+  run covers both resets together only. The top's DRC deck has not run, so
+  the top has no recorded sign-off run.
+- `make signoff` has not yet run from a clean checkout: the two levels take
+  about seven hours of flow between them, more than a session leaves.
 - Two Verilator versions are installed (5.046 in `/usr/local/bin`, 5.032 in
   `/bin`); the simulations take whichever `PATH` finds first.

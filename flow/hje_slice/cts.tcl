@@ -3,6 +3,7 @@
 source flow/common/platform.tcl
 source flow/common/report.tcl
 source flow/common/checks.tcl
+source flow/common/clock.tcl
 
 set build_dir $::env(BUILD_DIR)
 read_db $build_dir/place.odb
@@ -36,6 +37,7 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 25 -dont_use_dummy_load
+tidy_clock_leaves 25
 
 # Leaves are the buffers of the ungated tree, reached from the clock port through
 # buffers alone, that drive register clock pins.

@@ -63,7 +63,9 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 10 -skip_last_gasp
-repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 40
+# Hold keeps 15 ps here: at 10, an entry bank's write data pin missed by 0.47 ps
+# at FF after extraction (run slice-routed-4).
+repair_timing -hold -hold_margin 15 -allow_setup_violations -max_buffer_percent 40
 delay_scan_inputs 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/global_route_congestion_final.rpt

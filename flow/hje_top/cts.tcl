@@ -2,6 +2,7 @@
 source flow/common/platform.tcl
 source flow/common/checks.tcl
 source flow/common/report.tcl
+source flow/common/clock.tcl
 
 set build $::env(TOP_BUILD)
 set top_macros {fakeregfile_64x64}
@@ -73,23 +74,6 @@ proc clock_buffer {name master_name x y input_net} {
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
   return $output
-}
-
-proc input_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
-
-proc move_loads {iterms net} {
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $net
-  }
 }
 
 # clk loads
@@ -215,6 +199,7 @@ create_clock -name clk -period [get_property [get_clocks clk] period] [get_pins 
 clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}]] \
   -root_buf $trunk_buffer -buf_list $tree_buffers -dont_use_dummy_load \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 30
+tidy_clock_leaves 30
 puts "cts: trees built in [expr {[clock seconds] - $start_time}] s"
 
 # Tree walk
@@ -522,10 +507,25 @@ repair_timing -setup -setup_margin 15 -skip_last_gasp
 # put three buffers on m_axis_result_tready ahead of its fanout, and the u_merge
 # clock gates, clocked 170 ps before the registers, missed setup by 59.9 ps (run
 # top-cts-1).
+#
+# The stream inputs arrive at the registers' mean clock arrival at the earliest, so
+# each needs some 30 ps at FF. In BUFx2 cells that took 2 to 5 an input: 235 of them
+# and 62 ingress flops filled 95% of an 8 x 7 um patch at the south edge, where 78
+# router markers stayed (run top-routed-3). The kit's hold buffers, barred with every
+# *xp* cell, are free while hold is repaired, so that fewer and slower cells do it:
+# 4,848 HB4xp67 in place of about 10,700 BUFx2 (run top-routed-4).
+set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
+if {[llength $hold_cells] == 0} {
+  error "no hold buffer cells HB*xp67 in the libraries"
+}
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 10 -max_buffer_percent 60
 
 # What the first pass left, at a cost to setup
 repair_timing -hold -hold_margin 0 -allow_setup_violations -max_buffer_percent 60
+set_dont_use $hold_cells
+set hold_cell_count [llength [get_cells -quiet -filter "ref_name =~ HB*xp67*" *]]
+puts "cts: $hold_cell_count hold buffer cells"
 with_slices_as_cover {
   detailed_placement
   check_placement -verbose

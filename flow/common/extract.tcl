@@ -72,6 +72,9 @@ proc touched_nets {snapshot} {
   return [dict values $nets]
 }
 
+# Options of the round's incremental global route; a level may add its own.
+set ::eco_global_route_args {}
+
 # One round of repair on the routed database, in a session that read the database
 # as written before extraction and the extracted SPEF: the edits, then the touched
 # nets again. A top wraps placement in its own command (legalize), which takes a
@@ -106,7 +109,22 @@ proc eco_round {fill_cells setup_margin hold_margin {legalize eval} {padding 1}}
       odb::dbWire_destroy $wire
     }
   }
-  global_route -end_incremental
+  # Ending the incremental route legalizes every cell once more, reading a block by
+  # its bounding box: 130 cells in the top's notches found no site (DPL-0036, run
+  # top-routed-3). With the slices as cover cells, the route itself then overflowed
+  # (GRT-0232). Every cell, legal by now, is held where it stands instead.
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  global_route -end_incremental -congestion_report_file $::routed_path.eco_congestion.rpt \
+    {*}$::eco_global_route_args
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
   detailed_route -output_drc $::routed_path_drc -droute_end_iter $::eco_route_passes -verbose 1
   $legalize [list filler_placement $fill_cells]
   global_connect

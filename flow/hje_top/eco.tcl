@@ -8,17 +8,25 @@ source flow/common/fill.tcl
 read_corner_spefs $build/final.spef
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# The round's incremental global route stopped on congestion (GRT-0232) with the
+# 519 hold buffers of run top-routed-3, so it may end congested here and leave the
+# rest to the detailed router.
+set ::eco_global_route_args {-allow_congestion}
+
 set ::routed_path $build/final
 set ::routed_path_drc $build/final_eco_drc.rpt
-# Passes 0 to 2 only. The top's pass 5 took 49 minutes for five markers in run
-# top-routed-2, and its pass 6 over an hour in run top-routed-1.
-set ::eco_route_passes 2
+# Passes 0 to 4. The router's first passes over the round's 496 nets left 1,274
+# and 326 markers, and the big drop comes in pass 3, as in the full route (1,002
+# to 33 in run top-routed-4). The top's pass 5 took 49 minutes for five markers in
+# run top-routed-2, and its pass 6 over an hour in run top-routed-1.
+set ::eco_route_passes 4
 
 # A round that fails leaves the routed database as it was, and the final pass then
-# reports the slack that the round could not mend. New cells get no padding: with a
-# site each side, 519 hold buffers at the FIFO macros' write pins found no room in
-# the notches (DPL-0036, run top-routed-3).
-if {[catch {eco_round $fill_cells 5 5 with_slices_as_cover 0} message]} {
+# reports the slack that the round could not mend. New cells keep a site from
+# their neighbours, as in the slice: the 519 hold buffers of run top-routed-3 were
+# legalized so, and the round stopped only in the legalization that ends the
+# incremental route, now held off (eco_round).
+if {[catch {eco_round $fill_cells 5 5 with_slices_as_cover 1} message]} {
   puts "eco: the round failed: $message"
   close [open $build/final_eco_failed w]
   exit

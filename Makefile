@@ -255,7 +255,9 @@ bump-sources-check-faults:
 .PHONY: signoff views
 views: slice-gds slice-abstract top-gds
 
-signoff: views
+# The sequence builds the views itself, so that the slice's sign-off can run while
+# the top is built.
+signoff:
 	THREADS=$(THREADS) scripts/signoff.sh
 
 # Scan shift and four-state reset simulations of the final netlists

@@ -1,13 +1,35 @@
 #!/usr/bin/env bash
-# Sign-off of both levels from what the flow built, then the project's own checks.
-# Every step runs, and the last line counts them. A step that cannot run counts as
-# failed.
+# Both levels from a clean checkout to GDS, their sign-off, then the project's own
+# checks. The slice's sign-off runs while the top is built on the slice's views,
+# with a share of the threads, and must end before the top's, whose 'levels' check
+# reads its verdict. Every step runs, and the last line counts them. A step that
+# cannot run counts as failed.
 set -u
 threads=${THREADS:-8}
+slice_threads=${SLICE_SIGNOFF_THREADS:-4}
 source "$(dirname "$0")/steps.sh"
 
-# The slice runs whole first, since the top's 'levels' check reads its verdict.
-step slice-signoff signoff run signoff/hje_slice.toml --out build/signoff/hje_slice -j "$threads"
+step slice-views make slice-gds slice-abstract THREADS="$threads"
+
+status_file=$(mktemp)
+(
+  if signoff run signoff/hje_slice.toml --out build/signoff/hje_slice -j "$slice_threads" \
+      > build/signoff_slice.log 2>&1; then
+    echo 0 > "$status_file"
+  else
+    echo 1 > "$status_file"
+  fi
+) &
+slice_job=$!
+
+step top-views make top-gds THREADS="$threads"
+
+echo "== slice-signoff (started after slice-views, log in build/signoff_slice.log)"
+wait "$slice_job"
+step slice-signoff test "$(cat "$status_file")" = 0
+rm -f "$status_file"
+tail -n 3 build/signoff_slice.log
+
 step top-signoff signoff run signoff/hje_top.toml --out build/signoff/hje_top -j "$threads"
 
 step scan-shift make scan-shift-check

@@ -829,16 +829,16 @@ rests on typical-only views, so it is an estimate.
      - contexts
    * - slice routed cell area, taps included
      - 4,400 to 5,000 µm², then 3,800 µm² at RTL freeze
-     - 3,794 µm²
-     - slice-routed-2
+     - 3,992 µm² (3,794 µm² in slice-routed-2)
+     - slice-routed-5
    * - slice utilization
      - 53%
-     - 53.1% routed
-     - slice-routed-2
+     - 54.5% at global route
+     - slice-routed-5
    * - slice routed setup and hold slack, both corners and modes
      - met
-     - +56.8 ps and +1.0 ps
-     - slice-routed-2
+     - +103.9 ps and +7.2 ps
+     - slice-routed-5
    * - placed WNS, slice and top
      - -47 ps or better
      - +169 ps and +65 ps
@@ -853,13 +853,13 @@ rests on typical-only views, so it is an estimate.
      - slice bench, ``latency``
    * - SLVT share, slice and top
      - 32% at most
-     - 9.5% routed and 5.6% placed
-     - slice-routed-2, top-place-2
+     - 8.6% and 7.2% routed
+     - slice-routed-5, top-routed-4
    * - slice mean register clock latency, SS and FF
      -
-     - 217.7 ps and 141.5 ps
-     - slice-routed-2
+     - 216.8 ps and 139.4 ps
+     - slice-routed-5
    * - slice static IR drop
      - 0.5%
-     - 0.95% (VDD), 0.93% (VSS)
-     - slice-routed-2
+     - 0.38% (VDD), 0.35% (VSS)
+     - slice-routed-5

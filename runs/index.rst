@@ -146,3 +146,21 @@ timing rests on typical-only views, so every slack here is an estimate.
      - 0
      - 93
      - 5,451 at global route
+   * - `slice-routed-5 <2026-12-26-slice-routed-5.rst>`_
+     - hje_slice
+     - GDS and whole sign-off, SIGNOFF PASS; leaves at their registers
+     - +103.9
+     - 0
+     - +7.2 ps
+     - 0
+     - 0
+     - 3,992
+   * - `top-routed-4 <2026-12-26-top-routed-4.rst>`_
+     - hje_top
+     - rebuilt with leaves at their registers and hold cells; ECO round; GDS and whole sign-off with DRC
+     - +26.5
+     - 0
+     - -7.2 ps
+     - 0
+     - 14
+     - 4,949

@@ -14,18 +14,18 @@ hardened, L-shaped slice `hje_slice`, two placed MY on the west and two R0 on
 the east. Each slice holds 1,024 build rows in nine SRAM macros, and the spine
 keeps each slice's result FIFO in the slice's notch, 52 macros in all.
 
-![Routed top level, slices as their abstracts](runs/hje_top_routed_3.png)
+![Routed top level, slices as their abstracts](runs/hje_top_routed_4.png)
 
-The design is **not signed off**. The slice is routed and streamed out on its
-fixed outline (run slice-routed-4). Its sign-off run leaves two checks open:
-hold misses by 0.47 ps at FF on one SRAM write data pin, and 24 clock pins see
-more than 60 ps of slew at TT. The top was rebuilt from synthesis on the
-routed slice's views (run top-routed-3): routed through six router passes with
-93 violations left, extracted and streamed out. Its ECO round stopped in
-legalization, so the views are the routed database's. Its sign-off run
-(every check but DRC) leaves hold at -15.3 ps, 10 shorts in LVS, clock and data
-slew misses and the slice's open verdict; the static drop (2.29%), the
-`scan_out` drivers, the gate-level runs and the netlist comparisons now pass.
+The design is **not signed off**. The slice is: run slice-routed-5 passes
+every check of its sign-off run (`SIGNOFF PASS hje_slice`, recorded in
+`runs/signoff.csv`), with setup +103.9 ps, hold +7.2 ps and clock pin slew
+47.1 ps at TT. The top was rebuilt from synthesis (run top-routed-4), routed,
+repaired by an ECO round, extracted and streamed out with slice run 5's
+stream, and went through a whole sign-off run with `--record`. It leaves hold
+at -7.2 ps on one scan path at FF, 14 router markers and one short at the north
+notches' edge, the DRC deck's findings and the placement and macro rows that
+read the slices by their bounding boxes; clock and data slew, the static drop,
+the gate-level runs and the netlist comparisons pass.
 Every open check stands in `signoff/pending` with its figure.
 
 The RTL was frozen at commit `e80737f`. Two changes followed, each with the
@@ -46,22 +46,22 @@ on typical-only views and is an estimate.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.066 GHz (0.938 ns) at SS | slice routed: setup +49.3 ps, hold -0.5 ps (FF); top routed: setup +27.9 ps, hold -15.3 ps (FF), no ECO round | slice-routed-4, top-routed-3 |
+| Core clock | 1.066 GHz (0.938 ns) at SS | slice routed: setup +103.9 ps, hold +7.2 ps (FF); top routed after its ECO round: setup +26.5 ps, hold -7.2 ps (FF, one endpoint) | slice-routed-5, top-routed-4 |
 | Probe rate, one-entry chains, all slots passing | 95 per 100 cycles or more | 100 | top bench, run `test=workload` |
 | Chain step rate with four or more ready contexts | 95 per 100 cycles or more | 100 | slice bench, run `test=chain_step` |
 | Probe latency, one-entry chain | 11 cycles at most | 9 | slice bench, run `test=latency` |
-| Slice size | about 24,000 cells | 17,226 at synthesis (`NUM_CONTEXTS` 12), 24,017 routed with taps and buffers | contexts, slice-routed-4 |
-| Top size | about 14,000 cells | 21,346 at synthesis, 36,504 routed | top-place-2, top-routed-3 |
-| Slice utilization | 53% | 53.9% at global route (cells 3,871 um2 routed) | slice-routed-4 |
+| Slice size | about 24,000 cells | 17,226 at synthesis (`NUM_CONTEXTS` 12), 25,659 routed with taps and buffers | contexts, slice-routed-5 |
+| Top size | about 14,000 cells | 21,346 at synthesis, 30,680 routed | top-place-2, top-routed-4 |
+| Slice utilization | 53% | 54.5% at global route (cells 4,098 um2 with taps), 3,992 um2 of cells routed | slice-routed-5 |
 | Slice outline | L, box 1.6 times taller than wide, notch about a fifth | 131.3 x 209.5 um, notch 58.8 x 92.9 um (19.8%) | slice-routed-2 |
-| Top die and channels | channels at most 10 um | 299.7 x 430.7 um, channel 9.6 um, spine 35.0 um | top-routed-3 |
-| SLVT share | 32% of cells at most | slice 9.2%, top 5.9%, chip 8.3%, routed | slice-routed-4, top-routed-3 |
-| Static IR drop | 3% per rail, 0.5% of it the slice's | slice 0.48% (VDD), 0.37% (VSS); top 2.25% (VDD), 2.29% (VSS); summed 2.73% and 2.66% | slice-routed-4, top-routed-3 |
-| Routing, DRC, LVS | clean | slice clean; top 93 router violations with 11 shorts, which LVS reports; top DRC not run | slice-routed-4, top-routed-3 |
-| Mutants caught | 85% of 30, 70% of 20 in control | slice 29 of 30 and 20 of 20; top 30 of 30 and 19 of 20 | signoff mutants, both levels |
+| Top die and channels | channels at most 10 um | 299.7 x 430.7 um, channel 9.6 um, spine 35.0 um | top-routed-4 |
+| SLVT share | 32% of cells at most | slice 8.6%, top 7.2%, chip 8.3%, routed | slice-routed-5, top-routed-4 |
+| Static IR drop | 3% per rail, 0.5% of it the slice's | slice 0.38% (VDD), 0.35% (VSS); top 2.25% (VDD), 2.29% (VSS); summed 2.62% and 2.65% | slice-routed-5, top-routed-4 |
+| Routing, DRC, LVS | clean | slice clean; top 14 router markers with one short, which LVS reports, at the north notches' edge; top DRC: three rules broken (657 M6 width, 120 V7 enclosure markers in the supply grid, 6 M5 spacing at the notch edge) on the deck's 264 sampled windows | slice-routed-5, top-routed-4 |
+| Mutants caught | 85% of 30, 70% of 20 in control | slice 29 of 30 and 20 of 20; top 30 of 30 and 19 of 20 | signoff mutants in the runs of slice-routed-5 and top-routed-4 |
 | Coverage | 90% of lines and branches | passes at both levels | signoff coverage, both levels |
-| Scan shift, four-state reset | every chain shifts, no unknown control output | both pass on both final netlists | slice-routed-4, top-routed-3 |
-| Flat timing, port skew at the top | see the specification | all four sessions fail on hold from the slices' `res_data` registers to the FIFO input registers: -9.0 ps at SS, -25.3 ps at FF (the top's sign-off on the slice views reads -6.2 ps); setup +33.0 ps; spine registers 17.2 ps to 1.8 ps ahead of the slices' at SS | top-routed-3, `make flat-timing-check` |
+| Scan shift, four-state reset | every chain shifts, no unknown control output | both pass on both final netlists | slice-routed-5, top-routed-4 |
+| Flat timing, port skew at the top | see the specification | all four sessions fail the 5 ps hold margin from the slices' `res_data` registers to the FIFO input registers: +1.0 ps at SS, -14.7 ps at FF (the top's sign-off on the slice views reads them at or above zero); setup +29.6 ps; spine registers 16.0 ps ahead to 7.7 ps behind the slices' at FF | top-routed-4, `make flat-timing-check` |
 
 ## Using it
 
@@ -102,7 +102,10 @@ run allows; the stage report then says `eco_round skipped`. `SLICE_FINAL_ECO` an
 link to a cache folder.
 
 `make signoff` builds both levels to GDS and runs `signoff run` on each, then
-the project's own checks, which cover what sign-off does not measure:
+the project's own checks, which cover what sign-off does not measure. The
+slice's sign-off runs while the top is built on its views
+(`SLICE_SIGNOFF_THREADS`, 4 by default), and ends before the top's, whose
+`levels` check reads its verdict:
 
 | Target | Check |
 |---|---|
@@ -114,8 +117,10 @@ the project's own checks, which cover what sign-off does not measure:
 | `bump-sources-check` | the top's bump feed points in its sign-off configuration match `scripts/bump_sources.py` (also in CI) |
 
 Each has a `-faults` target that plants bad inputs and passes only if the check
-fails on each. `make signoff` has not yet run from a clean checkout: the two
-levels take about seven hours of routing between them, more than a session.
+fails on each. `make signoff` has not yet run from a clean checkout. The stage
+times of runs slice-routed-5 and top-routed-4 add up to about 1.6 hours for
+the slice, 2.9 hours for the top (its ECO round included) and about an hour
+for the top's sign-off with DRC, more than a session leaves for landing.
 
 ## Where things are
 
@@ -133,40 +138,33 @@ levels take about seven hours of routing between them, more than a session.
 
 ## Open points
 
-- The ECO round, which would mend the slice's 0.47 ps hold miss and the top's
-  hold, slew and router misses, has not completed at either level. When the
-  router stops on a pin without an access point (DRT-1231), the round now
-  routes that pin's net again in a second attempt and every signal net in a
-  third. On a copy of slice run 4 the second attempt got past the pin of runs
-  3 and 4 and stopped on another (`u_queue.gen_entry[3].entry[76]`, the pin of
-  run 3); the third routed every signal net again in 2 h 18 min on 4 threads
-  and ended with no violation, setup +57.9 ps and hold +6.3 ps, and sign-off's
-  slack and electrical checks pass on that copy (clock pin slew is unchanged,
-  169.8 ps on 24 pins). The slice has not yet been rebuilt through the flow
-  with the round, so run slice-routed-4 stands. At the top, whose
-  round stops after two attempts, hold repair put 519 buffers at the FIFO
-  macros' write pins and legalized them, but the round then stopped in a second
-  legalization of every cell, which found no site for 130 cells beside the
-  north FIFO banks (DPL-0036). Runs slice-routed-4 and top-routed-3 carry no
-  ECO round.
-- Clock pin slew at TT: 24 slice pins up to 171.4 ps and 364 top pins up to
-  127.4 ps, against 60. In the slice the worst leaves take registers from both
-  sides of the entry and link bank columns and route 180 um for 40 um of
-  spread. At the top, clustering at 20 sinks and 30 um (run top-routed-3) gave
-  leaves of up to 21 registers on a BUFx8; the 99 pins of run top-routed-2 came
-  from unclustered leaves of 60 to 90 um. Smaller clusters on a stronger buffer
-  are the next step.
-- The top keeps 93 router violations after six passes: 78 in a 6 x 4 um patch
-  of ingress logic at the spine's south end, and 15 between the new M5 supply
-  straps and result data wires at the north notches' edge. Eleven are shorts,
-  which LVS reports.
+- Top DRC (run top-routed-4, the deck on 264 of the die's 1,320 windows):
+  M6.W.2 on 657 M6 shapes taller than 0.64 um at M5 supply straps under the
+  2.0 um M8 straps, that is in the M5-to-M8 via stacks as the marker sites
+  read; V7.M7.EN.1 on 120 M7-to-M8 supply vias; M5.S.2 on 6 result wires at
+  the north notches' edge. The grid's via stacks need cutting to the rules, and
+  the top then needs building again from its floorplan.
+- Top routing: 14 router markers, one a short that LVS reports, all at the
+  north notches' edge (y 336.9 um), where result wires into the slices' pins
+  pass the ends of M5 VSS straps. The south ingress patch of run top-routed-3
+  (78 markers) is gone.
+- Top hold: one scan path misses by 7.2 ps at FF after the ECO round's route
+  (`u_north_pipe0.spill_q[133]`). Flat timing still reads hold at the slices'
+  `res_data` outputs into the FIFO input registers 7 to 15 ps worse at FF than
+  the top's sign-off on the slice views, and misses its 5 ps crossing margin.
+- The top's ECO round takes about 45 minutes: its router's first pass covers
+  the whole die (1,274 markers for 496 rerouted nets) and the markers fall in
+  pass 3. Its incremental global route ends congested (`-allow_congestion`);
+  without that it stopped with GRT-0232.
 - Hold repair at the top's global route inserts nothing on global-route
-  parasitics (RSZ-0064, runs top-routed-1 to 3), while the same repair on
-  placement or extracted parasitics works; the top leaves global route with
-  hold at -13.6 ps.
-- Hold repair adds many buffers: 5,548 in the slice (3,636 after the tree and
-  1,912 at global route) and 1,516 at the top after the tree (5,659 in run
-  top-routed-2, whose tree was balanced to the slice's global-route views).
+  parasitics (RSZ-0064, runs top-routed-1 to 4); the repair after extraction
+  does the work.
+- Hold repair adds many cells: 7,190 in the slice (3,620 after the tree and
+  3,570 at global route with a 15 ps margin) and 4,848 HB4xp67 cells at the
+  top after the tree.
+- Run top-routed-4 was built through detailed route on slice run 4's views;
+  its final stage and GDS took slice run 5's (same abstract LEF, register
+  latency 2 to 3 ps later).
 - Surviving mutants: in the slice, a clock gate's test enable stuck at 1 (the
   operand register loads the same value either way, so only power differs); at
   the top, one bit of a slice's directory clear address (the clear still
@@ -175,13 +173,11 @@ levels take about seven hours of routing between them, more than a session.
 - Sign-off's placement and macro checks read a slice as its bounding box, which
   the notch FIFOs overlap; `make top-outline-check` stands in and passes on the
   final top (pending rows starting with `tool:`, tried again with signoff
-  1.6d on run top-routed-3).
+  1.6d on runs top-routed-3 and top-routed-4).
 - The top is 21,346 cells at synthesis against its 14,000 estimate, mostly
   flops of the skids, prefetch buffers and per-slice registers.
 - The scan-shift and four-state simulations are zero-delay, and the four-state
-  run covers both resets together only. The top's DRC deck has not run, so
-  the top has no recorded sign-off run.
-- `make signoff` has not yet run from a clean checkout: the two levels take
-  about seven hours of flow between them, more than a session leaves.
+  run covers both resets together only.
+- `make signoff` has not yet run from a clean checkout (see above).
 - Two Verilator versions are installed (5.046 in `/usr/local/bin`, 5.032 in
   `/bin`); the simulations take whichever `PATH` finds first.

@@ -664,6 +664,16 @@ what the top's tree is balanced to. The budgets are reset from the placed top
 at the first full pass. Flat timing across both levels, in all four placed
 contexts, is our own check.
 
+The slice's Liberty views hold one arc per output pin, written from the slice's
+late paths, and the top reads that arc for hold as well. At FF the arc from
+``clk`` to ``res_data[49]`` reads 180.6 ps at the top of run top-routed-4, where
+flat timing reads 162.9 ps for the same path through the slice's own tree,
+register and inverter, so the top's analysis on the views reads hold at the
+slice outputs up to about 18 ps better than it is. The top's flow therefore
+repairs hold at the registers that capture slice outputs with 25 ps more hold
+uncertainty than the SDC's 10 ps (``flow/hje_top/margins.tcl``, in the flow only),
+and flat timing, not the sign-off on the views, is the measure of those paths.
+
 Cells are regular threshold by default. Timing repair may use the low and
 super-low threshold cells, but super-low (SLVT) cells must stay at or below 32%
 of the cells at each level.

@@ -17,6 +17,7 @@ set_platform_rc
 set_dont_use $dont_use_cells
 source flow/hje_top/geometry.tcl
 source flow/hje_top/report.tcl
+source flow/hje_top/margins.tcl
 
 # The platform's clock wire is 51 ohm/um. The trees run on M5 and above, at about 19.
 set_wire_rc -clock -layer M5
@@ -519,10 +520,12 @@ if {[llength $hold_cells] == 0} {
   error "no hold buffer cells HB*xp67 in the libraries"
 }
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 10 -max_buffer_percent 60
+with_slice_output_hold_margin {
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 60
 
-# What the first pass left, at a cost to setup
-repair_timing -hold -hold_margin 0 -allow_setup_violations -max_buffer_percent 60
+  # What the first pass left, at a cost to setup
+  repair_timing -hold -hold_margin 0 -allow_setup_violations -max_buffer_percent 60
+}
 set_dont_use $hold_cells
 set hold_cell_count [llength [get_cells -quiet -filter "ref_name =~ HB*xp67*" *]]
 puts "cts: $hold_cell_count hold buffer cells"

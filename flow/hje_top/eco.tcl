@@ -2,6 +2,7 @@
 set input_db final.odb
 source flow/hje_top/corners.tcl
 source flow/hje_top/geometry.tcl
+source flow/hje_top/margins.tcl
 source flow/common/extract.tcl
 source flow/common/fill.tcl
 
@@ -26,7 +27,7 @@ set ::eco_route_passes 4
 # their neighbours, as in the slice: the 519 hold buffers of run top-routed-3 were
 # legalized so, and the round stopped only in the legalization that ends the
 # incremental route, now held off (eco_round).
-if {[catch {eco_round $fill_cells 5 5 with_slices_as_cover 1} message]} {
+if {[catch {with_slice_output_hold_margin {eco_round $fill_cells 5 5 with_slices_as_cover 1}} message]} {
   puts "eco: the round failed: $message"
   close [open $build/final_eco_failed w]
   exit

@@ -2,6 +2,7 @@
 set input_db cts.odb
 source flow/hje_top/corners.tcl
 source flow/hje_top/geometry.tcl
+source flow/hje_top/margins.tcl
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
@@ -12,9 +13,13 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10 -skip_last_gasp
-# Hold first without touching setup, then what is left at any cost to setup.
-repair_timing -hold -hold_margin 10
-repair_timing -hold -hold_margin 0 -allow_setup_violations
+# Hold first without touching setup, then what is left at any cost to setup. A
+# margin of 10 ps here left one scan input at -7.2 ps at FF after the ECO round's
+# route (run top-routed-4); the slice went from 10 to 15 for the same reason.
+with_slice_output_hold_margin {
+  repair_timing -hold -hold_margin 15
+  repair_timing -hold -hold_margin 0 -allow_setup_violations
+}
 with_slices_as_cover {
   detailed_placement
   check_placement -verbose

@@ -1,0 +1,69 @@
+# Extra hold margin, in the flow only, at the top's registers that capture the
+# slices' outputs.
+#
+# The top times a slice by its Liberty view. Flat timing of both netlists with each
+# level's parasitics (make flat-timing-check) read hold from the slices' res_data
+# registers into the result FIFOs' input registers 7 to 15 ps worse at FF than the
+# top's own analysis on the views did, down to -14.7 ps against the 5 ps crossing
+# margin (runs top-routed-4 and slice-routed-5). While hold is repaired, those
+# capture registers carry this much more hold uncertainty than the clock's own, so
+# the repair leaves them the margin that flat timing wants. The sign-off SDC is
+# unchanged; reports after the repair read it without the margin.
+set slice_output_hold_margin 25.0
+
+# The clock's own hold uncertainty, from the SDC that the flow reads
+proc sdc_hold_uncertainty {sdc} {
+  set handle [open $sdc]
+  set text [read $handle]
+  close $handle
+  if {![regexp -line {^set_clock_uncertainty -hold ([0-9.]+) } $text -> value]} {
+    error "no clock hold uncertainty in $sdc"
+  }
+  return $value
+}
+
+# The clock pins of the registers that a slice output reaches through the top's
+# logic, from the timed paths that start at those outputs.
+proc slice_output_capture_clock_pins {} {
+  set outputs {}
+  foreach slice [slice_instances] {
+    foreach iterm [$slice getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend outputs [get_pins [$slice getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  if {[llength $outputs] == 0} {
+    error "no slice output pins found"
+  }
+  set clock_pins {}
+  foreach path [find_timing_paths -from $outputs -path_delay min -group_path_count 100000 \
+      -endpoint_path_count 1 -corner fast] {
+    set clock_pin [get_property $path endpoint_clock_pin]
+    # a slice input is no register of the top's
+    if {$clock_pin eq "" || $clock_pin eq "NULL"
+        || [get_property [get_cells -of_objects $clock_pin] ref_name] eq "hje_slice"} {
+      continue
+    }
+    lappend clock_pins [get_full_name $clock_pin]
+  }
+  return [get_pins [lsort -unique $clock_pins]]
+}
+
+# Runs body with the extra hold uncertainty on those clock pins, then takes it off.
+proc with_slice_output_hold_margin {body} {
+  set pins [slice_output_capture_clock_pins]
+  if {[llength $pins] == 0} {
+    error "no top registers found behind the slice outputs"
+  }
+  set clock_hold [sdc_hold_uncertainty $::env(TOP_FUNC_SDC)]
+  puts [format "margins: %d registers capture slice outputs, hold uncertainty %.1f + %.1f ps" \
+    [llength $pins] $clock_hold $::slice_output_hold_margin]
+  set_clock_uncertainty -hold [expr {$clock_hold + $::slice_output_hold_margin}] $pins
+  set status [catch {uplevel 1 $body} result]
+  unset_clock_uncertainty -hold $pins
+  if {$status} {
+    error $result
+  }
+  return $result
+}

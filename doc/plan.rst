@@ -519,7 +519,11 @@ get rails and M5 straps tied to M8. Each FIFO macro draws about 10 mA, so its
 supply pins get dense M5 straps of their own. At a 25 µm pitch the thin M5
 straps carried the notches' current up to 12 µm and the drop reached 8.2%
 (run top-routed-2); at 12.5 µm it is 2.25% on VDD and 2.29% on VSS (run
-top-routed-3).
+top-routed-3). The M5-to-M8 via stacks keep at most eight rows of cuts, so
+that their M6 and M7 pads stay within the deck's 0.64 µm; the drop is then
+2.26% on VDD and 2.36% on VSS (run top-routed-5). In each notch the M5 straps
+start at the first row's rail, clear of the slice's result pins on the notch
+floor.
 
 Clocking
 --------
@@ -863,8 +867,8 @@ rests on typical-only views, so it is an estimate.
      - slice bench, ``latency``
    * - SLVT share, slice and top
      - 32% at most
-     - 8.6% and 7.2% routed
-     - slice-routed-5, top-routed-4
+     - 8.6% and 6.8% routed
+     - slice-routed-5, top-routed-5
    * - slice mean register clock latency, SS and FF
      -
      - 216.8 ps and 139.4 ps

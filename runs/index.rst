@@ -164,3 +164,21 @@ timing rests on typical-only views, so every slack here is an estimate.
      - 0
      - 14
      - 4,949
+   * - `top-routed-5 <2026-12-26-top-routed-5.rst>`_
+     - hje_top
+     - rebuilt with supply stacks cut to the deck and a hold margin behind the slices; ECO round; GDS and whole sign-off with DRC, which is clean
+     - +25.3
+     - 0
+     - -7.1 ps
+     - 0
+     - 1
+     - 5,102
+   * - `release-1 <2026-12-26-release-1.rst>`_
+     - both
+     - ``make signoff`` from a clean clone of ``3582d3f``; slice signed off, top stopped at landing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

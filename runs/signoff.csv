@@ -17,16 +17,16 @@ hje_top,bench_cycles,11633
 hje_top,bench_probe_rate_pct,100
 hje_top,bench_probe_window_end_ns,9832.6
 hje_top,bench_probe_window_start_ns,2328.6
-hje_top,cell_area_um2,4948.52
+hje_top,cell_area_um2,5102.49
 hje_top,core_area_um2,129066
 hje_top,die_area_um2,129066
 hje_top,excepted_endpoints,128
 hje_top,exceptions,10
-hje_top,hold_slack_ns,-0.007191
+hje_top,hold_slack_ns,-0.007118
 hje_top,max_delays_ns,6.564
 hje_top,period_ns,0.938
-hje_top,power_mw,339.303
-hje_top,setup_slack_ns,0.02653
+hje_top,power_mw,339.483
+hje_top,setup_slack_ns,0.02527
 hje_top,synth_cells,21346
 hje_top,timed_endpoints,33690
-hje_top,wire_length_um,476317
+hje_top,wire_length_um,481715

@@ -14,18 +14,20 @@ hardened, L-shaped slice `hje_slice`, two placed MY on the west and two R0 on
 the east. Each slice holds 1,024 build rows in nine SRAM macros, and the spine
 keeps each slice's result FIFO in the slice's notch, 52 macros in all.
 
-![Routed top level, slices as their abstracts](runs/hje_top_routed_4.png)
+![Routed top level, slices as their abstracts](runs/hje_top_routed_5.png)
 
 The design is **not signed off**. The slice is: run slice-routed-5 passes
 every check of its sign-off run (`SIGNOFF PASS hje_slice`, recorded in
 `runs/signoff.csv`), with setup +103.9 ps, hold +7.2 ps and clock pin slew
-47.1 ps at TT. The top was rebuilt from synthesis (run top-routed-4), routed,
-repaired by an ECO round, extracted and streamed out with slice run 5's
-stream, and went through a whole sign-off run with `--record`. It leaves hold
-at -7.2 ps on one scan path at FF, 14 router markers and one short at the north
-notches' edge, the DRC deck's findings and the placement and macro rows that
-read the slices by their bounding boxes; clock and data slew, the static drop,
-the gate-level runs and the netlist comparisons pass.
+47.1 ps at TT. The top was rebuilt from synthesis at commit `4c27053` (run
+top-routed-5) with its supply stacks cut to the deck's rules and a hold margin
+behind the slices' outputs, routed, repaired by an ECO round, extracted,
+streamed out with slice run 5's stream and put through a whole sign-off run
+with `--record`. Its DRC on the sampled windows and its LVS are clean now. It
+leaves hold at -7.1 ps on one scan input and -0.8 ps on one FIFO write data
+pin at FF, one router marker in the south ingress patch, and the placement and
+macro rows that read the slices by their bounding boxes; clock and data slew,
+the static drop, the gate-level runs and the netlist comparisons pass.
 Every open check stands in `signoff/pending` with its figure.
 
 The RTL was frozen at commit `e80737f`. Two changes followed, each with the
@@ -46,22 +48,22 @@ on typical-only views and is an estimate.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.066 GHz (0.938 ns) at SS | slice routed: setup +103.9 ps, hold +7.2 ps (FF); top routed after its ECO round: setup +26.5 ps, hold -7.2 ps (FF, one endpoint) | slice-routed-5, top-routed-4 |
+| Core clock | 1.066 GHz (0.938 ns) at SS | slice routed: setup +103.9 ps, hold +7.2 ps (FF); top routed after its ECO round: setup +25.3 ps, hold -7.1 ps (FF, two endpoints) | slice-routed-5, top-routed-5 |
 | Probe rate, one-entry chains, all slots passing | 95 per 100 cycles or more | 100 | top bench, run `test=workload` |
 | Chain step rate with four or more ready contexts | 95 per 100 cycles or more | 100 | slice bench, run `test=chain_step` |
 | Probe latency, one-entry chain | 11 cycles at most | 9 | slice bench, run `test=latency` |
 | Slice size | about 24,000 cells | 17,226 at synthesis (`NUM_CONTEXTS` 12), 25,659 routed with taps and buffers | contexts, slice-routed-5 |
-| Top size | about 14,000 cells | 21,346 at synthesis, 30,680 routed | top-place-2, top-routed-4 |
+| Top size | about 14,000 cells | 21,346 at synthesis, 32,553 routed | top-place-2, top-routed-5 |
 | Slice utilization | 53% | 54.5% at global route (cells 4,098 um2 with taps), 3,992 um2 of cells routed | slice-routed-5 |
 | Slice outline | L, box 1.6 times taller than wide, notch about a fifth | 131.3 x 209.5 um, notch 58.8 x 92.9 um (19.8%) | slice-routed-2 |
-| Top die and channels | channels at most 10 um | 299.7 x 430.7 um, channel 9.6 um, spine 35.0 um | top-routed-4 |
-| SLVT share | 32% of cells at most | slice 8.6%, top 7.2%, chip 8.3%, routed | slice-routed-5, top-routed-4 |
-| Static IR drop | 3% per rail, 0.5% of it the slice's | slice 0.38% (VDD), 0.35% (VSS); top 2.25% (VDD), 2.29% (VSS); summed 2.62% and 2.65% | slice-routed-5, top-routed-4 |
-| Routing, DRC, LVS | clean | slice clean; top 14 router markers with one short, which LVS reports, at the north notches' edge; top DRC: three rules broken (657 M6 width, 120 V7 enclosure markers in the supply grid, 6 M5 spacing at the notch edge) on the deck's 264 sampled windows | slice-routed-5, top-routed-4 |
-| Mutants caught | 85% of 30, 70% of 20 in control | slice 29 of 30 and 20 of 20; top 30 of 30 and 19 of 20 | signoff mutants in the runs of slice-routed-5 and top-routed-4 |
+| Top die and channels | channels at most 10 um | 299.7 x 430.7 um, channel 9.6 um, spine 35.0 um | top-routed-5 |
+| SLVT share | 32% of cells at most | slice 8.6%, top 6.8%, chip 8.2%, routed | slice-routed-5, top-routed-5 |
+| Static IR drop | 3% per rail, 0.5% of it the slice's | slice 0.38% (VDD), 0.35% (VSS); top 2.26% (VDD), 2.36% (VSS); summed 2.64% and 2.72% | slice-routed-5, top-routed-5 |
+| Routing, DRC, LVS | clean | slice clean; top LVS clean, DRC clean on the deck's 264 sampled windows, one router marker (M3 spacing to a supply via stack in the south ingress patch) | slice-routed-5, top-routed-5 |
+| Mutants caught | 85% of 30, 70% of 20 in control | slice 29 of 30 and 20 of 20; top 30 of 30 and 19 of 20 | signoff mutants in the runs of slice-routed-5 and top-routed-5 |
 | Coverage | 90% of lines and branches | passes at both levels | signoff coverage, both levels |
-| Scan shift, four-state reset | every chain shifts, no unknown control output | both pass on both final netlists | slice-routed-5, top-routed-4 |
-| Flat timing, port skew at the top | see the specification | all four sessions fail the 5 ps hold margin from the slices' `res_data` registers to the FIFO input registers: +1.0 ps at SS, -14.7 ps at FF (the top's sign-off on the slice views reads them at or above zero); setup +29.6 ps; spine registers 16.0 ps ahead to 7.7 ps behind the slices' at FF | top-routed-4, `make flat-timing-check` |
+| Scan shift, four-state reset | every chain shifts, no unknown control output | both pass on both final netlists | slice-routed-5, top-routed-5 |
+| Flat timing, port skew at the top | see the specification | both SS sessions pass; both FF sessions fail only on the 7.1 ps hold miss of one spine scan input that sign-off reads too; the slices' outputs into the FIFO input registers keep +11.2 ps at FF and +29.9 ps at SS against the 5 ps crossing margin; setup +25.6 ps; spine registers 17.6 ps ahead to 5.1 ps behind the slices' at FF | top-routed-5, `make flat-timing-check` |
 
 ## Using it
 
@@ -117,10 +119,14 @@ slice's sign-off runs while the top is built on its views
 | `bump-sources-check` | the top's bump feed points in its sign-off configuration match `scripts/bump_sources.py` (also in CI) |
 
 Each has a `-faults` target that plants bad inputs and passes only if the check
-fails on each. `make signoff` has not yet run from a clean checkout. The stage
-times of runs slice-routed-5 and top-routed-4 add up to about 1.6 hours for
-the slice, 2.9 hours for the top (its ECO round included) and about an hour
-for the top's sign-off with DRC, more than a session leaves for landing.
+fails on each. `make signoff THREADS=8 SLICE_SIGNOFF_THREADS=3` ran from a
+clean clone of commit `3582d3f` in a build folder of its own (run release-1):
+the slice to its views in 99 minutes, with the same stage reports as run
+slice-routed-5, and its sign-off `SIGNOFF PASS hje_slice` while the top was
+built; the top through detailed route in 94 minutes. The run was stopped at
+landing in the top's final stage or sign-off (the record says where), so the
+top's sign-off and the own checks have not yet run from a clean checkout. The
+top's sign-off with DRC took 65 minutes at 6 jobs in run top-routed-5.
 
 ## Where things are
 
@@ -138,33 +144,37 @@ for the top's sign-off with DRC, more than a session leaves for landing.
 
 ## Open points
 
-- Top DRC (run top-routed-4, the deck on 264 of the die's 1,320 windows):
-  M6.W.2 on 657 M6 shapes taller than 0.64 um at M5 supply straps under the
-  2.0 um M8 straps, that is in the M5-to-M8 via stacks as the marker sites
-  read; V7.M7.EN.1 on 120 M7-to-M8 supply vias; M5.S.2 on 6 result wires at
-  the north notches' edge. The grid's via stacks need cutting to the rules, and
-  the top then needs building again from its floorplan.
-- Top routing: 14 router markers, one a short that LVS reports, all at the
-  north notches' edge (y 336.9 um), where result wires into the slices' pins
-  pass the ends of M5 VSS straps. The south ingress patch of run top-routed-3
-  (78 markers) is gone.
-- Top hold: one scan path misses by 7.2 ps at FF after the ECO round's route
-  (`u_north_pipe0.spill_q[133]`). Flat timing still reads hold at the slices'
-  `res_data` outputs into the FIFO input registers 7 to 15 ps worse at FF than
-  the top's sign-off on the slice views, and misses its 5 ps crossing margin.
-- The top's ECO round takes about 45 minutes: its router's first pass covers
-  the whole die (1,274 markers for 496 rerouted nets) and the markers fall in
-  pass 3. Its incremental global route ends congested (`-allow_congestion`);
-  without that it stopped with GRT-0232.
-- Hold repair at the top's global route inserts nothing on global-route
-  parasitics (RSZ-0064, runs top-routed-1 to 4); the repair after extraction
-  does the work.
+- Top hold: one scan input of the north output pipe misses by 7.1 ps at FF
+  after the ECO round (`u_north_pipe0.spill_q[162]`, straight from
+  `out_data[51]`, whose register is clocked 44.9 ps earlier), as
+  `spill_q[133]` did by 7.2 ps in run top-routed-4, and one FIFO write data pin
+  by 0.8 ps. The group's scan inputs want delay cells before the round, as the
+  slice's global route gives its scan inputs; not built yet.
+- Top routing: one router marker, M3 spacing between an M5 strap's VDD via
+  stack and a hold buffer's output into an ingress register's scan input, at
+  (144.35, 4.05) um in the south ingress patch. The north notches' floor is
+  clean since the notch straps start at the first row (run top-routed-5).
+- The slice's Liberty views have one arc per output, from the late paths, and
+  the top reads it for hold too: at FF it read `clk` to `res_data[49]` 17.7 ps
+  slower than flat timing (run top-routed-4). The top's flow repairs the 1,068
+  registers behind slice outputs with 25 ps more hold uncertainty, and flat
+  timing, not the sign-off on the views, measures those paths (+11.2 ps at FF
+  in run top-routed-5). The sign-off's hold at those registers rests on the
+  views.
+- DRC ran on the deck's 264 sampled windows of 1,320 (sign-off's default);
+  the other windows have not been checked.
+- The top's ECO round takes 50 to 70 minutes: its router's first pass covers
+  the whole die and the markers fall in pass 3, and in run top-routed-5 its
+  first session stopped on a pin without access (DRT-1231) and the second,
+  with that pin's net destroyed too, completed. Its incremental global route
+  ends congested (`-allow_congestion`); without that it stopped with GRT-0232.
+- Hold repair at the top's global route now inserts cells (the cell count
+  rose by 1,652 in run top-routed-5, where runs 1 to 4 inserted none), each
+  followed by an incremental route of the die: about 40 of the stage's 46
+  minutes.
 - Hold repair adds many cells: 7,190 in the slice (3,620 after the tree and
-  3,570 at global route with a 15 ps margin) and 4,848 HB4xp67 cells at the
-  top after the tree.
-- Run top-routed-4 was built through detailed route on slice run 4's views;
-  its final stage and GDS took slice run 5's (same abstract LEF, register
-  latency 2 to 3 ps later).
+  3,570 at global route with a 15 ps margin), and at the top 5,452 HB4xp67
+  cells after the tree and 1,652 cells at global route.
 - Surviving mutants: in the slice, a clock gate's test enable stuck at 1 (the
   operand register loads the same value either way, so only power differs); at
   the top, one bit of a slice's directory clear address (the clear still
@@ -173,11 +183,12 @@ for the top's sign-off with DRC, more than a session leaves for landing.
 - Sign-off's placement and macro checks read a slice as its bounding box, which
   the notch FIFOs overlap; `make top-outline-check` stands in and passes on the
   final top (pending rows starting with `tool:`, tried again with signoff
-  1.6d on runs top-routed-3 and top-routed-4).
+  1.6d on runs top-routed-3 to top-routed-5).
 - The top is 21,346 cells at synthesis against its 14,000 estimate, mostly
   flops of the skids, prefetch buffers and per-slice registers.
 - The scan-shift and four-state simulations are zero-delay, and the four-state
   run covers both resets together only.
-- `make signoff` has not yet run from a clean checkout (see above).
+- `make signoff` from a clean checkout has run the slice through its sign-off;
+  the top's part was stopped at landing (run release-1, see above).
 - Two Verilator versions are installed (5.046 in `/usr/local/bin`, 5.032 in
   `/bin`); the simulations take whichever `PATH` finds first.

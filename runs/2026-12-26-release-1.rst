@@ -28,7 +28,7 @@ setup +103.9 ps, hold +7.2 ps. Its sign-off, run while the top was built::
 
     SIGNOFF PASS hje_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-``lock`` is not applicable there, as the clone has no lock folder beside it;
+``lock`` is not applicable there, as sign-off found no locked limits to compare in that build location;
 its figures are those of run slice-routed-5 (cell area 3,991.6 um2,
 power 54.0 mW, setup +103.9 ps, hold +7.2 ps).
 
@@ -61,3 +61,20 @@ recipe, on the slice views above, at 8 threads.
 The top's views were ready after 188 minutes. Its hold and router figures
 differ from run top-routed-4's (-7.2 ps, 14 markers), which was built on slice
 run 4's views at 6 threads with its final stage at 8.
+
+Its sign-off (``signoff run signoff/hje_top.toml``, 8 jobs, 46 minutes)::
+
+    SIGNOFF FAIL hje_top (not signed off): 23 passed; failed: lvs; open: placement, macros, routing, drc, slack; not applicable: lock, frozen, antenna, rebuilt, faults
+
+This is commit ``3582d3f``'s top, so it shows again what run top-routed-5
+mends: DRC breaks M6.W.2 (654 markers) and V7.M7.EN.1 (120) in the supply
+stacks and M5.S.1 and M5.S.2 (2 and 4) at the north notches' floor, where the
+router also left its 13 markers (sign-off's routing check reads 12 on M5
+against VSS strap ends and 2 on M4 to u_slice3's body); lvs failed only on its
+pending row, as no short is left.
+Hold misses by 12.3 ps at FF and 4.5 ps at TT on the same group of scan inputs
+as runs top-routed-4 and 5 (``u_north_pipe0.spill_q[183]``, straight from
+``out_data[46]``).
+
+The run was stopped at landing while its own checks ran (scan shift first),
+so they, and ``make signoff``'s closing count, have no result from this run.

@@ -154,3 +154,9 @@ the FIFO input registers keep +11.2 ps at FF and +29.9 ps at SS against the
 5 ps crossing margin (run 4: -14.7 and +1.0 ps); setup +25.6 ps at SS; inside
 the slices hold +9.4 ps at FF; spine registers 17.6 ps ahead to 5.1 ps behind
 the slices' at FF.
+
+With the rows removed
+---------------------
+
+``signoff run signoff/hje_top.toml --only lvs`` (build/signoff/hje_top_lvs,
+4 jobs, 11 minutes) on the same layout: ``PASS lvs 7 of 7 items passed``.

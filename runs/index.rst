@@ -175,7 +175,7 @@ timing rests on typical-only views, so every slack here is an estimate.
      - 5,102
    * - `release-1 <2026-12-26-release-1.rst>`_
      - both
-     - ``make signoff`` from a clean clone of ``3582d3f``; slice signed off, top stopped at landing
+     - ``make signoff`` from a clean clone of ``3582d3f``; slice signed off, top's sign-off as run top-routed-4's; stopped at landing in the own checks
      - 
      - 
      - 

@@ -123,10 +123,11 @@ fails on each. `make signoff THREADS=8 SLICE_SIGNOFF_THREADS=3` ran from a
 clean clone of commit `3582d3f` in a build folder of its own (run release-1):
 the slice to its views in 99 minutes, with the same stage reports as run
 slice-routed-5, and its sign-off `SIGNOFF PASS hje_slice` while the top was
-built; the top through detailed route in 94 minutes. The run was stopped at
-landing in the top's final stage or sign-off (the record says where), so the
-top's sign-off and the own checks have not yet run from a clean checkout. The
-top's sign-off with DRC took 65 minutes at 6 jobs in run top-routed-5.
+built; the top to its GDS in 188 minutes and its sign-off in 46 minutes, with
+that commit's open items (the supply stacks' DRC and the notch floor's router
+markers that run top-routed-5 mends). The run was stopped at landing while the
+own checks ran, so they have not yet run from a clean checkout; the sequence
+took 5.6 hours at 8 threads up to the top's sign-off verdict.
 
 ## Where things are
 
@@ -188,7 +189,8 @@ top's sign-off with DRC took 65 minutes at 6 jobs in run top-routed-5.
   flops of the skids, prefetch buffers and per-slice registers.
 - The scan-shift and four-state simulations are zero-delay, and the four-state
   run covers both resets together only.
-- `make signoff` from a clean checkout has run the slice through its sign-off;
-  the top's part was stopped at landing (run release-1, see above).
+- `make signoff` from a clean checkout has run both levels through their
+  sign-off runs at commit `3582d3f`; it was stopped at landing in the own
+  checks (run release-1, see above), and has not run at the current commit.
 - Two Verilator versions are installed (5.046 in `/usr/local/bin`, 5.032 in
   `/bin`); the simulations take whichever `PATH` finds first.

@@ -258,7 +258,7 @@ views: slice-gds slice-abstract top-gds
 # The sequence builds the views itself, so that the slice's sign-off can run while
 # the top is built.
 signoff:
-	THREADS=$(THREADS) scripts/signoff.sh
+	THREADS=$(THREADS) TOP_THREADS=$(TOP_THREADS) scripts/signoff.sh
 
 # Scan shift and four-state reset simulations of the final netlists
 include scripts/simchecks.mk

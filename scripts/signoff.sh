@@ -6,6 +6,9 @@
 # cannot run counts as failed.
 set -u
 threads=${THREADS:-8}
+# The top may take more threads than the slice: its build, sign-off and flat timing
+# run once the slice's sign-off has ended or beside it.
+top_threads=${TOP_THREADS:-$threads}
 slice_threads=${SLICE_SIGNOFF_THREADS:-4}
 source "$(dirname "$0")/steps.sh"
 
@@ -22,7 +25,7 @@ status_file=$(mktemp)
 ) &
 slice_job=$!
 
-step top-views make top-gds THREADS="$threads"
+step top-views make top-gds THREADS="$top_threads"
 
 echo "== slice-signoff (started after slice-views, log in build/signoff_slice.log)"
 wait "$slice_job"
@@ -30,12 +33,12 @@ step slice-signoff test "$(cat "$status_file")" = 0
 rm -f "$status_file"
 tail -n 3 build/signoff_slice.log
 
-step top-signoff signoff run signoff/hje_top.toml --out build/signoff/hje_top -j "$threads"
+step top-signoff signoff run signoff/hje_top.toml --out build/signoff/hje_top -j "$top_threads"
 
 step scan-shift make scan-shift-check
 step four-state make four-state-check
 step layout make layout-checks
 step top-outline make top-outline-check OUTLINE_DB=build/hje_top/final.odb
-step flat-timing make flat-timing-check THREADS="$threads"
+step flat-timing make flat-timing-check THREADS="$top_threads"
 
 finish

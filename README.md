@@ -107,7 +107,8 @@ link to a cache folder.
 the project's own checks, which cover what sign-off does not measure. The
 slice's sign-off runs while the top is built on its views
 (`SLICE_SIGNOFF_THREADS`, 4 by default), and ends before the top's, whose
-`levels` check reads its verdict:
+`levels` check reads its verdict. `TOP_THREADS` (`THREADS` by default) sets the
+top's build, its sign-off jobs and the flat timing:
 
 | Target | Check |
 |---|---|

@@ -83,6 +83,7 @@ proc eco_round {fill_cells setup_margin hold_margin {legalize eval} {padding 1}}
   remove_fillers
   set before [cell_snapshot]
   global_route -start_incremental
+  estimate_changed_nets
   repair_design
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
   repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
@@ -199,6 +200,11 @@ proc rerouted_nets {touched} {
     puts "eco: every signal net rerouted"
     return [dict values $nets]
   }
+  if {[info exists ::eco_marker_report]} {
+    foreach net [marker_nets $::eco_marker_report] {
+      dict set nets [$net getName] $net
+    }
+  }
   foreach pin [split $reroute "\n"] {
     set pin [string trim $pin]
     if {$pin eq ""} continue
@@ -210,6 +216,36 @@ proc rerouted_nets {touched} {
     puts "eco: [$net getName] rerouted for $pin"
     dict set nets [$net getName] $net
   }
+  return [dict values $nets]
+}
+
+# Signal nets in the markers that the full route left (::eco_marker_report), which
+# a round routes again with the touched ones. Run top-routed-5's one marker, M3
+# spacing between a supply via stack and net7058, was left by the full route and
+# stood through the round, which had not touched that net. The final pass may have
+# renamed a net since (rename_bracketed_names, rename_clashing_nets).
+proc marker_nets {report} {
+  set block [ord::get_db_block]
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set nets [dict create]
+  foreach line [regexp -all -line -inline {^\s*srcs:.*$} $text] {
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+      set net NULL
+      foreach candidate [list $name ${name}_net [regsub -all {\[([0-9]+)\]} $name {_\1}]] {
+        set net [$block findNet $candidate]
+        if {$net ne "NULL"} break
+      }
+      if {$net eq "NULL"} {
+        puts "eco: marker net $name is not in the database"
+        continue
+      }
+      if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+      dict set nets [$net getName] $net
+    }
+  }
+  puts "eco: [dict size $nets] signal nets in the markers of $report rerouted"
   return [dict values $nets]
 }
 
@@ -235,6 +271,26 @@ proc pin_net {pin} {
 
 # The ECO session reads the SPEF of the extraction that asked for it.
 proc read_corner_spefs {spef {corners {slow fast}}} {
+  set ::eco_spef [list $spef $corners]
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Once the round's incremental route has started, placement estimates go under
+# the SPEF: they make placement the resizer's source of parasitics, so that each
+# net that a repair changes is estimated again, and the SPEF, read once more, holds
+# every other net. On SPEF alone a changed net keeps its extracted parasitics. On
+# run top-routed-5's first extraction, repair_design split the 110 um net from
+# u_north_pipe0.out_data[51]'s QN to a far gate and spill_q[162]'s scan input with
+# a buffer; the QN net then still read 22.2 fF and that scan input +30.9 ps of hold
+# at FF, where the estimate reads 3.0 fF and -3.7 ps. The round's hold repair
+# passed it by, and the extraction after the round read -7.1 ps there. Estimated
+# before the incremental route starts, repair_design stops (EST-0104); estimated
+# from the global route, it finds no route to some pins (RSZ-0074).
+proc estimate_changed_nets {} {
+  lassign $::eco_spef spef corners
+  estimate_parasitics -placement
   foreach corner $corners {
     read_spef -corner $corner $spef
   }

@@ -19,6 +19,7 @@ set_routing_layers -signal M2-M6 -clock M5-M6
 
 set ::routed_path $build_dir/final
 set ::routed_path_drc $build_dir/final_eco_drc.rpt
+set ::eco_marker_report $build_dir/detail_route_drc.rpt
 set ::eco_route_passes 16
 
 # A round that fails leaves the routed database as it was, and the final pass then

@@ -16,6 +16,7 @@ set ::eco_global_route_args {-allow_congestion}
 
 set ::routed_path $build/final
 set ::routed_path_drc $build/final_eco_drc.rpt
+set ::eco_marker_report $build/detail_route_drc.rpt
 # Passes 0 to 4. The router's first passes over the round's 496 nets left 1,274
 # and 326 markers, and the big drop comes in pass 3, as in the full route (1,002
 # to 33 in run top-routed-4). The top's pass 5 took 49 minutes for five markers in

@@ -678,6 +678,24 @@ repairs hold at the registers that capture slice outputs with 25 ps more hold
 uncertainty than the SDC's 10 ps (``flow/hje_top/margins.tcl``, in the flow only),
 and flat timing, not the sign-off on the views, is the measure of those paths.
 
+Each level's last repairs are an ECO round on the routed database, timed on the
+parasitics extracted from it. A repair that changes a net, such as a buffer that
+splits it, leaves that net's extracted parasitics out of date, so once the
+round's incremental route has started the flow puts placement estimates under
+the SPEF (``estimate_changed_nets`` in ``flow/common/extract.tcl``): the resizer
+then estimates each net that it changes, and every other net keeps its
+extracted parasitics. On SPEF alone, the round of run top-routed-5 split a
+110 um net into a scan input with a buffer and still read the long net's
+22.2 fF on the short part, so it saw +30.9 ps of hold where the estimate gives
+-3.7 ps; the extraction after that round read -7.1 ps there. The estimate
+of a net's wire capacitance is right on the median but more than 1.4 times the
+extracted on a tenth of the nets, and a heavy estimate hides a hold miss, so
+hold repair in the round runs on estimates scaled to the tenth percentile of
+the extracted-to-estimated ratio that the round measures on its own layout
+(``estimate_light_for_hold``), and the top repairs hold to 10 ps, as the slice
+does. The round also routes again the nets in the markers that the full route
+left.
+
 Cells are regular threshold by default. Timing repair may use the low and
 super-low threshold cells, but super-low (SLVT) cells must stay at or below 32%
 of the cells at each level.

@@ -86,6 +86,7 @@ proc eco_round {fill_cells setup_margin hold_margin {legalize eval} {padding 1}}
   estimate_changed_nets
   repair_design
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+  estimate_light_for_hold
   repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
   mend_hold_endpoints
 
@@ -288,12 +289,74 @@ proc read_corner_spefs {spef {corners {slow fast}}} {
 # passed it by, and the extraction after the round read -7.1 ps there. Estimated
 # before the incremental route starts, repair_design stops (EST-0104); estimated
 # from the global route, it finds no route to some pins (RSZ-0074).
+#
+# Both readings of each signal net's wire capacitance are kept, at the last
+# corner (the fast one): their ratio, extracted over estimated, gives the scale
+# for hold repair (estimate_light_for_hold).
 proc estimate_changed_nets {} {
   lassign $::eco_spef spef corners
+  set scene [sta::find_scene [lindex $corners end]]
+  set nets [eco_signal_nets]
   estimate_parasitics -placement
+  set estimated [net_wire_caps $nets $scene]
   foreach corner $corners {
     read_spef -corner $corner $spef
   }
+  set extracted [net_wire_caps $nets $scene]
+  set ratios {}
+  foreach e $estimated x $extracted {
+    if {$e > 0 && $x > 0} {
+      lappend ratios [expr {$x / $e}]
+    }
+  }
+  if {[llength $ratios] < 100} {
+    error "eco: only [llength $ratios] nets with both an estimate and an extraction"
+  }
+  set ratios [lsort -real $ratios]
+  set count [llength $ratios]
+  set ::eco_ratio_low [lindex $ratios [expr {$count / 10}]]
+  puts [format "eco: extracted over estimated wire capacitance on %d signal nets:\
+    %.2f at the tenth percentile, %.2f at the median, %.2f at the ninetieth" $count \
+    $::eco_ratio_low [lindex $ratios [expr {$count / 2}]] \
+    [lindex $ratios [expr {$count * 9 / 10}]]]
+}
+
+# Signal nets with a driver and a load, by name
+proc eco_signal_nets {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    if {[$net getITermCount] + [$net getBTermCount] < 2} continue
+    lappend names [$net getName]
+  }
+  return $names
+}
+
+# Wire capacitance of each named net at one scene, 0 where STA has no such net
+proc net_wire_caps {names scene} {
+  set caps {}
+  foreach name $names {
+    set net [get_nets -quiet $name]
+    lappend caps [expr {$net eq "" ? 0 : [$net wire_capacitance $scene max]}]
+  }
+  return $caps
+}
+
+# A net that hold repair changes is estimated again, and a heavy estimate reads
+# its data late, which hides a hold miss. In run top-routed-7, hold repair
+# buffered another load of the register output net in front of
+# u_fifo2.u_bank3's wdata_in[2]; estimated again, that net read 10.0 fF where
+# the extraction reads 7.0 fF, the pin read +10.4 ps and got no buffer, and the
+# extraction after the round read -1.4 ps. For hold repair the signal wire
+# capacitance per micron is therefore scaled to the tenth percentile of the
+# ratio above, so that nine nets in ten read no heavier than extracted.
+proc estimate_light_for_hold {} {
+  set scene [sta::find_scene [lindex [lindex $::eco_spef 1] end]]
+  set resistance [sta::resistance_sta_ui [expr {[est::wire_signal_resistance $scene] * 1e-6}]]
+  set capacitance [sta::capacitance_sta_ui [expr {[est::wire_signal_capacitance $scene] * 1e-6}]]
+  set scaled [expr {$capacitance * min(1.0, $::eco_ratio_low)}]
+  puts [format "eco: signal wires for hold repair at %.4g per um (was %.4g)" $scaled $capacitance]
+  set_wire_rc -signal -resistance $resistance -capacitance $scaled
 }
 
 # Names that the flow gave with a plain bracket inside, such as scan_out[0]_buffer,

@@ -28,7 +28,16 @@ set ::eco_route_passes 4
 # their neighbours, as in the slice: the 519 hold buffers of run top-routed-3 were
 # legalized so, and the round stopped only in the legalization that ends the
 # incremental route, now held off (eco_round).
-if {[catch {with_slice_output_hold_margin {eco_round $fill_cells 5 5 with_slices_as_cover 1}} message]} {
+#
+# Hold is repaired to 10 ps, for the nets that the round changes are timed on
+# placement estimates (estimate_changed_nets). On run top-routed-5's first
+# extraction, the estimate of a signal net's wire capacitance came to more than
+# 1.42 times the extracted on a tenth of the 33,814 signal nets and to less than
+# 0.78 of it on another tenth (1.0 at the median). Repaired to 5 ps, the round
+# of run top-routed-6 ended at +5.0 ps, and the extraction after it read -3.7 ps
+# at a FIFO write data pin, behind a register output net that the estimate read
+# at 6.69 fF and the extraction at 4.29 fF.
+if {[catch {with_slice_output_hold_margin {eco_round $fill_cells 5 10 with_slices_as_cover 1}} message]} {
   puts "eco: the round failed: $message"
   close [open $build/final_eco_failed w]
   exit

@@ -182,3 +182,21 @@ timing rests on typical-only views, so every slack here is an estimate.
      - 
      - 
      - 
+   * - `top-routed-6 to 8 <2026-12-26-top-routed-6.rst>`_
+     - hje_top
+     - final stage again on run top-routed-5's routed database with the new ECO round (estimates for changed nets, marker nets rerouted; runs 7 and 8 hold to 10 ps, run 8 on light estimates); flow's final report, no sign-off
+     - +12.8, +14.7, +14.3
+     - 0
+     - -3.7, -1.4, +7.0 ps
+     - 0
+     - 0
+     - 
+   * - `release-2 <2026-12-26-release-2.rst>`_
+     - both
+     - ``make signoff`` from a clean clone of ``feb6acd``, every step; both levels line for line as slice-routed-5 and top-routed-5; slice SIGNOFF PASS, top open on its pending rows; 8 steps passed, flat timing failed
+     - +25.3
+     - 0
+     - -7.1 ps
+     - 0
+     - 1
+     - 5,102

@@ -14,7 +14,7 @@ hardened, L-shaped slice `hje_slice`, two placed MY on the west and two R0 on
 the east. Each slice holds 1,024 build rows in nine SRAM macros, and the spine
 keeps each slice's result FIFO in the slice's notch, 52 macros in all.
 
-![Routed top level, slices as their abstracts](runs/hje_top_routed_5.png)
+![Routed top level, slices as their abstracts](runs/hje_top_routed_8.png)
 
 The design is **not signed off**. The slice is: run slice-routed-5 passes
 every check of its sign-off run (`SIGNOFF PASS hje_slice`, recorded in
@@ -29,6 +29,22 @@ pin at FF, one router marker in the south ingress patch, and the placement and
 macro rows that read the slices by their bounding boxes; clock and data slew,
 the static drop, the gate-level runs and the netlist comparisons pass.
 Every open check stands in `signoff/pending` with its figure.
+
+`make signoff` ran from a clean clone of commit `feb6acd` (run release-2) and
+rebuilt both levels line for line as runs slice-routed-5 and top-routed-5:
+`SIGNOFF PASS hje_slice`, and `SIGNOFF OPEN hje_top` with 25 checks passed and
+open only on the pending rows of run top-routed-5 (placement, macros, routing,
+slack). Its own checks pass but flat timing, which fails at FF on
+the same 7.1 ps spine scan input; the sequence took 320 minutes at 8 threads
+for the slice and 12 for the top and ended `8 passed, 1 failed`.
+
+This commit's ECO round, run from run top-routed-5's routed database (runs
+top-routed-6 to 8), times the nets that its repairs change on placement
+estimates under the extracted parasitics, with hold repaired on estimates scaled
+down to the layout's lightest tenth, and routes the full route's marker nets
+again. Run top-routed-8 ends its round with setup +14.3 ps and hold +7.0 ps
+after extraction and no router marker (the flow's final report); sign-off has
+not run on it, so `signoff/pending` keeps run top-routed-5's misses.
 
 The RTL was frozen at commit `e80737f`. Two changes followed, each with the
 failing sign-off check that called for it in its commit (`4ddbb6b`, `8cd7356`),
@@ -120,15 +136,14 @@ top's build, its sign-off jobs and the flat timing:
 | `bump-sources-check` | the top's bump feed points in its sign-off configuration match `scripts/bump_sources.py` (also in CI) |
 
 Each has a `-faults` target that plants bad inputs and passes only if the check
-fails on each. `make signoff THREADS=8 SLICE_SIGNOFF_THREADS=3` ran from a
-clean clone of commit `3582d3f` in a build folder of its own (run release-1):
-the slice to its views in 99 minutes, with the same stage reports as run
-slice-routed-5, and its sign-off `SIGNOFF PASS hje_slice` while the top was
-built; the top to its GDS in 188 minutes and its sign-off in 46 minutes, with
-that commit's open items (the supply stacks' DRC and the notch floor's router
-markers that run top-routed-5 mends). The run was stopped at landing while the
-own checks ran, so they have not yet run from a clean checkout; the sequence
-took 5.6 hours at 8 threads up to the top's sign-off verdict.
+fails on each. `make signoff THREADS=8 TOP_THREADS=12 SLICE_SIGNOFF_THREADS=3`
+ran from a clean clone of commit `feb6acd` in a build folder of its own (run
+release-2): the slice to its views in 96 minutes and the top to its GDS in 155,
+both line for line as runs slice-routed-5 and top-routed-5; `SIGNOFF PASS
+hje_slice`; `SIGNOFF OPEN hje_top` (45 minutes, open only on pending rows);
+every own check passes but flat timing at FF; 320 minutes in all, ending
+`8 passed, 1 failed`. Release run 1 (commit `3582d3f`) was stopped at landing
+before its own checks.
 
 ## Where things are
 
@@ -146,16 +161,18 @@ took 5.6 hours at 8 threads up to the top's sign-off verdict.
 
 ## Open points
 
-- Top hold: one scan input of the north output pipe misses by 7.1 ps at FF
-  after the ECO round (`u_north_pipe0.spill_q[162]`, straight from
-  `out_data[51]`, whose register is clocked 44.9 ps earlier), as
-  `spill_q[133]` did by 7.2 ps in run top-routed-4, and one FIFO write data pin
-  by 0.8 ps. The group's scan inputs want delay cells before the round, as the
-  slice's global route gives its scan inputs; not built yet.
-- Top routing: one router marker, M3 spacing between an M5 strap's VDD via
-  stack and a hold buffer's output into an ingress register's scan input, at
-  (144.35, 4.05) um in the south ingress patch. The north notches' floor is
-  clean since the notch straps start at the first row (run top-routed-5).
+- Top hold on the signed layout (runs top-routed-5 and release-2): one scan
+  input of the north output pipe misses by 7.1 ps at FF after the ECO round
+  (`u_north_pipe0.spill_q[162]`), and one FIFO write data pin by 0.8 ps. The
+  cause was the round's parasitics: a net that `repair_design` split kept its
+  extracted load. This commit's round (runs top-routed-6 to 8) ends at
+  +7.0 ps hold in the flow's report, on run 5's routed database; a new
+  `make signoff` and sign-off run have not run on it.
+- Top routing on the signed layout: one router marker, M3 spacing between an
+  M5 strap's VDD via stack and a hold buffer's output into an ingress
+  register's scan input, at (144.35, 4.05) um in the south ingress patch, left
+  by the full route. This commit's round routes that net again, and runs
+  top-routed-6 to 8 end with no router marker (router report only).
 - The slice's Liberty views have one arc per output, from the late paths, and
   the top reads it for hold too: at FF it read `clk` to `res_data[49]` 17.7 ps
   slower than flat timing (run top-routed-4). The top's flow repairs the 1,068
@@ -165,10 +182,13 @@ took 5.6 hours at 8 threads up to the top's sign-off verdict.
   views.
 - DRC ran on the deck's 264 sampled windows of 1,320 (sign-off's default);
   the other windows have not been checked.
-- The top's ECO round takes 50 to 70 minutes: its router's first pass covers
-  the whole die and the markers fall in pass 3, and in run top-routed-5 its
-  first session stopped on a pin without access (DRT-1231) and the second,
-  with that pin's net destroyed too, completed. Its incremental global route
+- The top's ECO round takes 50 to 100 minutes: its router's first pass covers
+  the whole die and the markers fall in pass 3. On run 5's routed database its
+  first session stops on a pin without access (DRT-1231,
+  `u_fifo3.next_q[47]/SE`) every time (runs top-routed-5 to 8, release-2), and
+  the second, with that pin's net routed again, completes; the cause is not
+  known. With hold repaired on light estimates (run top-routed-8) the round
+  inserts 379 hold buffers where run 7 inserted 39. Its incremental global route
   ends congested (`-allow_congestion`); without that it stopped with GRT-0232.
 - Hold repair at the top's global route now inserts cells (the cell count
   rose by 1,652 in run top-routed-5, where runs 1 to 4 inserted none), each
@@ -185,13 +205,12 @@ took 5.6 hours at 8 threads up to the top's sign-off verdict.
 - Sign-off's placement and macro checks read a slice as its bounding box, which
   the notch FIFOs overlap; `make top-outline-check` stands in and passes on the
   final top (pending rows starting with `tool:`, tried again with signoff
-  1.6d on runs top-routed-3 to top-routed-5).
+  1.6d on runs top-routed-3 to top-routed-5 and in release run 2).
 - The top is 21,346 cells at synthesis against its 14,000 estimate, mostly
   flops of the skids, prefetch buffers and per-slice registers.
 - The scan-shift and four-state simulations are zero-delay, and the four-state
   run covers both resets together only.
-- `make signoff` from a clean checkout has run both levels through their
-  sign-off runs at commit `3582d3f`; it was stopped at landing in the own
-  checks (run release-1, see above), and has not run at the current commit.
+- `make signoff` from a clean checkout ran every step at commit `feb6acd`
+  (run release-2, 320 minutes); it has not run with this commit's ECO round.
 - Two Verilator versions are installed (5.046 in `/usr/local/bin`, 5.032 in
   `/bin`); the simulations take whichever `PATH` finds first.

@@ -343,6 +343,15 @@ foreach slice $slices {
     judge_path ${slice}_to_spine.$check $min_max $margin -through $outputs
     judge_path inside_$slice.$check $min_max 0 -from $own_registers -to $own_registers
   }
+
+  # The bucket directory's address is the path that the ECO's bucket index lengthens.
+  step directory_$slice.setup {
+    set directory_pins [get_pins -quiet $slice/u_directory.u_macro/addr_in*]
+    if {[llength $directory_pins] != 8} {
+      error "[llength $directory_pins] directory address pins, not 8"
+    }
+  }
+  judge_path directory_$slice.setup max 0 -to $directory_pins
 }
 
 # clock arrival

@@ -128,3 +128,39 @@ eco-slice-cones-faults:
 	else \
 	  echo "fault rare: the check failed for another reason, see $(ECO_FAULTS)/rare.log"; exit 1; \
 	fi
+
+# Frozen exceptions and size goal of the ECO's sign-off, against its apply report
+ECO_FROZEN = $(PYTHON) scripts/eco_frozen.py --report $(ECO_BUILD)/apply.rpt --config signoff/hje_slice_eco.toml
+ECO_FROZEN_FAULTS := $(ECO_BUILD)/frozen_faults
+
+.PHONY: eco-frozen-check eco-frozen-write eco-frozen-check-faults
+eco-frozen-check:
+	@$(ECO_FROZEN) --check
+
+eco-frozen-write:
+	@$(ECO_FROZEN) --write
+
+# A report written from the configuration's own lists must pass, and the same with one
+# name changed or another cell count must fail.
+eco-frozen-check-faults:
+	@mkdir -p $(ECO_FROZEN_FAULTS)
+	@$(PYTHON) -c "import re, sys; text = open('signoff/hje_slice_eco.toml').read(); \
+	  names = re.findall(r'\"([^\"]+)\"', re.search(r'^except = \[.*?\]', text, re.M | re.S).group(0)); \
+	  count = re.search(r'\* 100\.0 / (\d+)\"', text).group(1); \
+	  print('standard_cells_before ' + count); print('\n'.join('removed ' + name for name in names))" \
+	  > $(ECO_FROZEN_FAULTS)/clean.rpt
+	@sed '$$s/^removed .*/removed eco_fault_cell/' $(ECO_FROZEN_FAULTS)/clean.rpt > $(ECO_FROZEN_FAULTS)/renamed.rpt
+	@sed 's/^standard_cells_before .*/standard_cells_before 1/' $(ECO_FROZEN_FAULTS)/clean.rpt \
+	  > $(ECO_FROZEN_FAULTS)/count.rpt
+	@missed=0; \
+	$(PYTHON) scripts/eco_frozen.py --report $(ECO_FROZEN_FAULTS)/clean.rpt --config signoff/hje_slice_eco.toml --check \
+	  || { echo "clean report: failed"; missed=1; }; \
+	for fault in renamed count; do \
+	  if $(PYTHON) scripts/eco_frozen.py --report $(ECO_FROZEN_FAULTS)/$$fault.rpt \
+	      --config signoff/hje_slice_eco.toml --check > $(ECO_FROZEN_FAULTS)/$$fault.log 2>&1; then \
+	    echo "fault $$fault: missed, the check passed"; missed=1; \
+	  else \
+	    echo "fault $$fault: caught"; grep '^FAIL' $(ECO_FROZEN_FAULTS)/$$fault.log; \
+	  fi; \
+	done; \
+	test $$missed -eq 0

@@ -7,8 +7,10 @@ odb = "build/hje_slice_eco/final.odb"
 gds = "build/hje_slice_eco/final.gds"
 
 # The ECO starts from the routed pre-ECO slice. The cells it removes are the old
-# bucket select in front of the directory address pins and the field register
-# (16 gates and 6 hold buffers), and no start cell may move.
+# bucket select in front of the directory address pins and the field register, with
+# their hold buffers, and no start cell may move. The except list and the goal's
+# cell count are written by scripts/eco_frozen.py from the ECO's apply report
+# (make eco-frozen-write), and make signoff checks them against it.
 [frozen]
 start = "build/hje_slice/final.odb"
 keep = ["pins", "pin_order", "outline", "placement"]

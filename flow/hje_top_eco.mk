@@ -15,7 +15,29 @@ ECO_TOP_VIEWS := $(ECO_SLICE_LEF) $(ECO_SLICE_LIB) $(ECO_SLICE_ABSTRACT)/hje_sli
 ECO_TOP_OPENROAD = TOP_BUILD=$(ECO_TOP_BUILD) TOP_FUNC_SDC=$(TOP_FUNC_SDC) SLICE_LEF=$(ECO_SLICE_LEF) \
   SLICE_LIB=$(ECO_SLICE_LIB) FLOW_HOME=$(FLOW_HOME) openroad -no_init -threads $(TOP_THREADS) -exit
 
-.PHONY: eco-top-final eco-top-gds eco-top-views eco-top
+.PHONY: eco-top-synth eco-top-synth-faults eco-top-final eco-top-gds eco-top-views eco-top
+
+# Netlist after the ECO
+#
+# The top's synthesis reads none of the slice's own sources, since the slice comes in
+# as its Liberty view, so the patched RTL gives the top the netlist it had. The stage
+# takes that netlist, and stops if a patch touches a file that the top reads.
+ECO_TOP_FILES_CHECK = $(PYTHON) scripts/eco_top_files.py
+
+eco-top-synth: top-final
+	@$(STAGE) --name hje_top_eco/synth --log $(ECO_TOP_BUILD)/synth.log --outputs $(ECO_TOP_BUILD)/synth.v \
+	  --inputs $(TOP_BUILD)/synth.v $(ECO_PATCHES) designs/hje_slice.json scripts/eco_top_files.py \
+	  -- "$(ECO_TOP_FILES_CHECK) $(ECO_PATCHES) && mkdir -p $(ECO_TOP_BUILD) && \
+	    cp $(TOP_BUILD)/synth.v $(ECO_TOP_BUILD)/synth.v"
+
+# A patch on the top's own RTL must stop the stage.
+eco-top-synth-faults:
+	@mkdir -p $(ECO_TOP_BUILD)/faults
+	@printf -- '--- a/rtl/hje_top.sv\n+++ b/rtl/hje_top.sv\n' > $(ECO_TOP_BUILD)/faults/top.patch
+	@if $(ECO_TOP_FILES_CHECK) $(ECO_TOP_BUILD)/faults/top.patch; then \
+	  echo "fault top: missed, the check passed"; exit 1; fi
+	@echo "fault top: caught"
+	@$(ECO_TOP_FILES_CHECK) $(ECO_PATCHES)
 
 # The copy goes in as the stage's routed database, with the router's report that
 # describes it: the pre-ECO ECO round's, where one ran and did not fail, or else the
@@ -55,4 +77,17 @@ eco-top-views: eco-top-final
 	    $(foreach corner,$(TOP_CORNERS),&& CORNER=$(corner) VIEW_DIR=$(ECO_TOP_BUILD)/views \
 	      $(ECO_TOP_OPENROAD) flow/hje_top/views.tcl)"
 
-eco-top: eco-top-gds eco-top-views
+eco-top: eco-top-synth eco-top-gds eco-top-views
+
+# Hand-off views of both levels after the ECO, beside those of make views
+.PHONY: views-eco
+views-eco: eco-slice eco-top
+	$(VIEWS) --level hje_slice_eco gds=$(ECO_BUILD)/final.gds lef=$(ECO_SLICE_LEF) \
+	  $(foreach corner,$(SLICE_CORNERS),lib_$(corner)=$(ECO_SLICE_ABSTRACT)/hje_slice_$(corner).lib) \
+	  lib_fast_early=$(ECO_SLICE_ABSTRACT)/hje_slice_fast_early.lib \
+	  netlist=$(ECO_BUILD)/final.v netlist_pg=$(ECO_BUILD)/final_power.v spef=$(ECO_BUILD)/final.spef \
+	  sdc_func=constraints/hje_slice_func.sdc sdc_shift=constraints/hje_slice_shift.sdc
+	$(VIEWS) --level hje_top_eco gds=$(ECO_TOP_BUILD)/final.gds lef=$(ECO_TOP_BUILD)/views/hje_top.lef \
+	  $(foreach corner,$(TOP_CORNERS),lib_$(corner)=$(ECO_TOP_BUILD)/views/hje_top_$(corner).lib) \
+	  netlist=$(ECO_TOP_BUILD)/final.v netlist_pg=$(ECO_TOP_BUILD)/final_power.v spef=$(ECO_TOP_BUILD)/final.spef \
+	  sdc_func=constraints/hje_top_func.sdc sdc_shift=constraints/hje_top_shift.sdc

@@ -21,6 +21,7 @@ step clock-gate-faults make clock-gate-check-faults THREADS="$threads"
 step eco-src make eco-src
 step slice-eco-function signoff_step signoff/hje_slice_eco.toml build/signoff/ci_slice_eco_function --only lock,design,bench
 step eco-frozen-faults make eco-frozen-check-faults
+step eco-top-synth-faults make eco-top-synth-faults
 step top-function signoff_step signoff/hje_top.toml build/signoff/ci_top_function --only lock,design,bench,mutants,coverage
 step slice-global-place make slice-global-place THREADS="$threads"
 step slice-early signoff_step signoff/hje_slice.toml build/signoff/ci_slice_early --early build/hje_slice/global_place.odb

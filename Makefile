@@ -283,9 +283,10 @@ bump-sources-check-faults:
 
 # Sign-off
 #
-# Both levels to GDS and their hand-off views, sign-off of each level, then the
-# project's own checks. Each sign-off run writes its level's figures to
-# runs/signoff.csv (--record), which is committed with the release run's record.
+# Both levels to GDS before and after the ECO with their hand-off views, sign-off of
+# all four configurations, then the project's own checks on both pairs. Each
+# sign-off run writes its figures to runs/signoff.csv (--record), which is committed
+# with the release run's record.
 .PHONY: signoff views
 VIEWS_DIR := build/views
 VIEWS_RUN ?= make views

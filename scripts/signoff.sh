@@ -1,48 +1,100 @@
 #!/usr/bin/env bash
-# Both levels from a clean checkout to GDS, their sign-off, then the project's own
-# checks. Both sign-off runs write their figures to runs/signoff.csv (--record),
-# which goes into the repository with the run's record. The slice's sign-off runs
-# while the top is built on the slice's views,
-# with a share of the threads, and must end before the top's, whose 'levels' check
-# reads its verdict. Every step runs, and the last line counts them. A step that
+# Both levels from a clean checkout to GDS before and after the ECO, the sign-off of
+# all four configurations, then the project's own checks on both pairs of layouts.
+# Every sign-off run writes its figures to runs/signoff.csv (--record), which goes
+# into the repository with the run's record. Work that does not wait on the step
+# before it runs in the background with a share of the threads: the slice's sign-off
+# and its ECO while the top is built, the ECO'd slice's sign-off while the top takes
+# its views. A top's sign-off must start after its slice's, whose verdict its
+# 'levels' check reads. Every step runs, and the last line counts them. A step that
 # cannot run counts as failed.
 set -u
 threads=${THREADS:-8}
-# The top may take more threads than the slice: its build, sign-off and flat timing
-# run once the slice's sign-off has ended or beside it.
 top_threads=${TOP_THREADS:-$threads}
 slice_threads=${SLICE_SIGNOFF_THREADS:-4}
+eco_threads=${ECO_THREADS:-4}
+check_threads=${CHECK_THREADS:-4}
+if [ "$check_threads" -gt "$top_threads" ]; then
+  check_threads=$top_threads
+fi
 source "$(dirname "$0")/steps.sh"
 
+# background jobs
+declare -A job_pid job_status
+background() {
+  local name=$1
+  shift
+  job_status[$name]=$(mktemp)
+  echo "== $name: started in the background, log in build/$name.log"
+  ( if "$@" > "build/$name.log" 2>&1; then echo 0; else echo 1; fi > "${job_status[$name]}" ) &
+  job_pid[$name]=$!
+}
+
+join() {
+  local name=$1
+  wait "${job_pid[$name]}"
+  step "$name" test "$(cat "${job_status[$name]}")" = 0
+  rm -f "${job_status[$name]}"
+  tail -n 3 "build/$name.log"
+}
+
+signoff_run() {
+  local config=$1 cores=$2
+  signoff run "signoff/$config.toml" --record --out "build/signoff/$config" -j "$cores"
+}
+
+# before the ECO
 step slice-views make slice-gds slice-abstract THREADS="$threads"
-
-status_file=$(mktemp)
-(
-  if signoff run signoff/hje_slice.toml --record --out build/signoff/hje_slice -j "$slice_threads" \
-      > build/signoff_slice.log 2>&1; then
-    echo 0 > "$status_file"
-  else
-    echo 1 > "$status_file"
-  fi
-) &
-slice_job=$!
-
+background slice-signoff signoff_run hje_slice "$slice_threads"
+background eco-slice make eco-slice THREADS="$eco_threads"
 step top-views make top-gds THREADS="$top_threads"
+join slice-signoff
+step top-signoff signoff_run hje_top "$top_threads"
 
-echo "== slice-signoff (started after slice-views, log in build/signoff_slice.log)"
-wait "$slice_job"
-step slice-signoff test "$(cat "$status_file")" = 0
-rm -f "$status_file"
-tail -n 3 build/signoff_slice.log
+# after the ECO
+join eco-slice
+step eco-frozen make eco-frozen-check
+background slice-eco-signoff signoff_run hje_slice_eco "$slice_threads"
+step eco-top make eco-top THREADS="$top_threads"
+join slice-eco-signoff
+step top-eco-signoff signoff_run hje_top_eco "$top_threads"
 
-step top-signoff signoff run signoff/hje_top.toml --record --out build/signoff/hje_top -j "$top_threads"
+# Further draws of DRC windows on both layouts after the ECO, beside the own checks
+drc_seed() {
+  local config=$1 seed=$2 cores=$3
+  signoff run "signoff/$config.toml" --only drc --seed "$seed" --out "build/signoff/${config}_drc_seed$seed" -j "$cores"
+}
+seed_threads=$(( (top_threads - check_threads) / 2 > 1 ? (top_threads - check_threads) / 2 : 1 ))
+for seed in 2 3; do
+  background "top-eco-drc-seed$seed" drc_seed hje_top_eco "$seed" "$seed_threads"
+done
 
-step scan-shift make scan-shift-check
+# own checks, before and after the ECO
+eco_layouts=(SLICE_NETLIST=build/hje_slice_eco/final.v TOP_NETLIST=build/hje_top_eco/final.v
+  SLICE_DB=build/hje_slice_eco/final.odb TOP_DB=build/hje_top_eco/final.odb
+  SLICE_SIGNOFF=build/signoff/hje_slice_eco TOP_SIGNOFF=build/signoff/hje_top_eco)
+step scan-shift make scan-shift-check THREADS="$check_threads"
+step scan-shift-eco make scan-shift-check "${eco_layouts[@]}" SIMCHECK_BUILD=build/simcheck_eco \
+  THREADS="$check_threads"
 step four-state make four-state-check
-step clock-gate make clock-gate-check THREADS="$top_threads"
+step four-state-eco make four-state-check "${eco_layouts[@]}" SIMCHECK_BUILD=build/simcheck_eco
+step clock-gate make clock-gate-check THREADS="$check_threads"
 step layout make layout-checks
+step layout-eco make layout-checks "${eco_layouts[@]}"
 step top-outline make top-outline-check OUTLINE_DB=build/hje_top/final.odb
-step flat-timing make flat-timing-check THREADS="$top_threads"
+step top-outline-eco make top-outline-check OUTLINE_DB=build/hje_top_eco/final.odb
+step flat-timing make flat-timing-check THREADS="$check_threads"
+step flat-timing-eco make flat-timing-check "${eco_layouts[@]}" FLAT_OUT=build/flattiming/check_eco \
+  THREADS="$check_threads"
+
+for seed in 2 3; do
+  step "slice-eco-drc-seed$seed" drc_seed hje_slice_eco "$seed" "$check_threads"
+done
+join top-eco-drc-seed2
+join top-eco-drc-seed3
+
+# hand-off views of all four layouts
 step views make views THREADS="$top_threads" VIEWS_RUN="make signoff"
+step views-eco make views-eco THREADS="$top_threads" VIEWS_RUN="make signoff"
 
 finish

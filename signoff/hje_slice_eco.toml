@@ -17,8 +17,8 @@ keep = ["pins", "pin_order", "outline", "placement"]
 except = [
   "_21775_", "_21776_", "_21777_", "_21778_", "_21779_", "_21780_", "_21781_",
   "_21782_", "_21783_", "_21784_", "_21785_", "_21786_", "_21787_", "_21788_",
-  "_25524_", "_25525_", "hold3750", "hold3755", "hold3776", "hold3816", "hold5630",
-  "hold5853"
+  "_25524_", "_25525_", "hold3753", "hold3757", "hold3778", "hold3819", "hold4476",
+  "hold4477", "hold4831", "hold5364"
 ]
 reason = "the old bucket select (key bits and clear address) in front of the directory address pins and the field register, replaced by the CRC-32 fold"
 
@@ -77,9 +77,9 @@ reason = "the flow swaps in scan flops and stitches the chains after placement, 
 [power]
 workload = "test=chain_step"
 
-# ECO size: cells added, removed and moved, at most 3% of the 24,566 standard cells
+# ECO size: cells added, removed and moved, at most 3% of the 24,559 standard cells
 # (taps included, fill not) of the routed pre-ECO slice
 [[goal]]
 figure = "eco_changed_pct"
-value = "(cells_added + cells_removed + cells_moved) * 100.0 / 24566"
+value = "(cells_added + cells_removed + cells_moved) * 100.0 / 24559"
 max = 3

@@ -74,6 +74,7 @@ proc touched_nets {snapshot} {
 
 # Options of the round's incremental global route; a level may add its own.
 set ::eco_global_route_args {}
+set ::eco_repair_design_args {}
 
 # One round of repair on the routed database, in a session that read the database
 # as written before extraction and the extracted SPEF: the edits, then the touched
@@ -84,7 +85,7 @@ proc eco_round {fill_cells setup_margin hold_margin {legalize eval} {padding 1}}
   set before [cell_snapshot]
   global_route -start_incremental
   estimate_changed_nets
-  repair_design
+  repair_design {*}$::eco_repair_design_args
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
   estimate_light_for_hold
   repair_timing -hold -hold_margin $hold_margin -allow_setup_violations

@@ -35,7 +35,12 @@ lassign [worst_slacks] setup_slack hold_slack
 puts [format "final: %s pass, setup %.1f ps, hold %.1f ps" $pass \
   [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}]]
 set violations [final_route_violations $build $pass]
-set eco_wanted [expr {$setup_slack < 0 || $hold_slack < 0 || $violations > 0}]
+
+# Sign-off read slew up to 3.5% higher than the flow on release run 4's top, so a
+# pin within a tenth of its limit calls for the round as well.
+set slew_headroom [sta::max_slew_check_slack_limit]
+puts [format "final: worst slew slack %.1f%% of its limit" [expr {$slew_headroom * 100}]]
+set eco_wanted [expr {$setup_slack < 0 || $hold_slack < 0 || $violations > 0 || $slew_headroom < 0.1}]
 set eco_allowed [eco_allowed]
 if {$pass eq "first" && $eco_wanted && $eco_allowed} {
   close [open $eco_flag w]

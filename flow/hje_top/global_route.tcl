@@ -11,7 +11,9 @@ global_route -congestion_iterations 50 -congestion_report_file $build/global_rou
 # Repair on global-route parasitics, rerouting what changed
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+# Margins as in the slice. Without them, release run 4's routed top read 331 ps of
+# slew at SS on fifo_data[640] (limit 320 ps), 88 um from an INVx1.
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 10 -skip_last_gasp
 # Hold first without touching setup, then what is left at any cost to setup. A
 # margin of 10 ps here left one scan input at -7.2 ps at FF after the ECO round's

@@ -108,8 +108,11 @@ pin-side-check-faults:
 
 # IR drop of both levels
 
+# IR_SUM_ARGS=--eco reads the runs of the configurations after the ECO.
+IR_SUM_ARGS ?=
+
 ir-sum-check:
-	$(PYTHON) scripts/layout/ir_sum.py $(SLICE_SIGNOFF) $(TOP_SIGNOFF)
+	$(PYTHON) scripts/layout/ir_sum.py $(IR_SUM_ARGS) $(SLICE_SIGNOFF) $(TOP_SIGNOFF)
 
 IR_FAULTS := over_budget:top:drop_VDD rail_missing:slice:report_slice not_measured:top:report_top
 

@@ -72,7 +72,7 @@ done
 # own checks, before and after the ECO
 eco_layouts=(SLICE_NETLIST=build/hje_slice_eco/final.v TOP_NETLIST=build/hje_top_eco/final.v
   SLICE_DB=build/hje_slice_eco/final.odb TOP_DB=build/hje_top_eco/final.odb
-  SLICE_SIGNOFF=build/signoff/hje_slice_eco TOP_SIGNOFF=build/signoff/hje_top_eco)
+  SLICE_SIGNOFF=build/signoff/hje_slice_eco TOP_SIGNOFF=build/signoff/hje_top_eco IR_SUM_ARGS=--eco)
 step scan-shift make scan-shift-check THREADS="$check_threads"
 step scan-shift-eco make scan-shift-check "${eco_layouts[@]}" SIMCHECK_BUILD=build/simcheck_eco \
   THREADS="$check_threads"

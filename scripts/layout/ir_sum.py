@@ -71,14 +71,16 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("slice_folder")
     parser.add_argument("top_folder")
+    parser.add_argument("--eco", action="store_true", help="both runs are of the configurations after the ECO")
     arguments = parser.parse_args()
+    suffix = "_eco" if arguments.eco else ""
 
     drops = {}
     failures = 0
     items = 0
     for (level, design), folder in zip(LEVELS, (arguments.slice_folder, arguments.top_folder)):
         try:
-            drops[level] = rail_drops(folder, design)
+            drops[level] = rail_drops(folder, design + suffix)
         except ValueError as error:
             line("FAIL", f"report_{level}", error)
             failures += 1

@@ -272,3 +272,30 @@ timing rests on typical-only views, so every slack here is an estimate.
      - 0
      - 0
      - 
+   * - `release-4 <2026-12-27-release-4.rst>`_
+     - both
+     - make signoff from a clean clone of 5961fdb: SIGNOFF PASS hje_slice; the top fails electrical on 2 pins' slew (331.3 ps at SS), routing and levels only on stale pending rows; flat timing and own checks pass
+     - +18.7
+     - 0
+     - +9.4 ps
+     - 0
+     - 0
+     - 4,898
+   * - `release-4, ECO <2026-12-27-release-4.rst>`_
+     - both
+     - the ECO stages on release run 4's layouts: SIGNOFF PASS hje_slice_eco (396 added, 24 removed, 1.71%; directory slack +380.8 to +107.3 ps); the top keeps its database and fails the same 2 pins
+     - +39.1
+     - 0
+     - +7.2 ps
+     - 0
+     - 0
+     - 3,694
+   * - `top-slew-1 <2026-12-27-release-4.rst>`_
+     - hje_top
+     - release run 4's routed top through the final stage with the slew trigger and the round's 10% margin: 1 pin left at 332.2 ps; slack, routing and clocks pass (partial sign-off run)
+     - +17.3
+     - 0
+     - +8.8 ps
+     - 0
+     - 0
+     - 

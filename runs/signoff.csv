@@ -13,20 +13,52 @@ hje_slice,setup_slack_ns,0.060878
 hje_slice,synth_cells,17226
 hje_slice,timed_endpoints,22896
 hje_slice,wire_length_um,252663
+hje_slice_eco,bench_chain_step_pct,100
+hje_slice_eco,bench_probe_latency_cycles,9
+hje_slice_eco,cell_area_um2,3693.96
+hje_slice_eco,core_area_um2,27148.9
+hje_slice_eco,die_area_um2,27515.8
+hje_slice_eco,eco_changed_pct,1.71017
+hje_slice_eco,excepted_endpoints,0
+hje_slice_eco,exceptions,2
+hje_slice_eco,hold_slack_ns,0.007206
+hje_slice_eco,period_ns,0.938
+hje_slice_eco,power_mw,54.0384
+hje_slice_eco,setup_slack_ns,0.0391
+hje_slice_eco,synth_cells,17480
+hje_slice_eco,timed_endpoints,22908
+hje_slice_eco,wire_length_um,257536
 hje_top,bench_cycles,11633
 hje_top,bench_probe_rate_pct,100
 hje_top,bench_probe_window_end_ns,9832.6
 hje_top,bench_probe_window_start_ns,2328.6
-hje_top,cell_area_um2,4899.86
+hje_top,cell_area_um2,4897.6
 hje_top,core_area_um2,129066
 hje_top,die_area_um2,129066
 hje_top,excepted_endpoints,128
 hje_top,exceptions,10
-hje_top,hold_slack_ns,0.009035
+hje_top,hold_slack_ns,0.009405
 hje_top,max_delays_ns,6.564
 hje_top,period_ns,0.938
-hje_top,power_mw,339.076
-hje_top,setup_slack_ns,0.014698
+hje_top,power_mw,338.981
+hje_top,setup_slack_ns,0.0187
 hje_top,synth_cells,21346
 hje_top,timed_endpoints,33690
-hje_top,wire_length_um,416523
+hje_top,wire_length_um,416611
+hje_top_eco,bench_cycles,11633
+hje_top_eco,bench_probe_rate_pct,100
+hje_top_eco,bench_probe_window_end_ns,9832.6
+hje_top_eco,bench_probe_window_start_ns,2328.6
+hje_top_eco,cell_area_um2,4897.6
+hje_top_eco,core_area_um2,129066
+hje_top_eco,die_area_um2,129066
+hje_top_eco,excepted_endpoints,128
+hje_top_eco,exceptions,10
+hje_top_eco,hold_slack_ns,0.009405
+hje_top_eco,max_delays_ns,6.564
+hje_top_eco,period_ns,0.938
+hje_top_eco,power_mw,339.126
+hje_top_eco,setup_slack_ns,0.0187
+hje_top_eco,synth_cells,21346
+hje_top_eco,timed_endpoints,33690
+hje_top_eco,wire_length_um,416611

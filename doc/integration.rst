@@ -9,7 +9,9 @@ resets, three AXI4-Stream ports, an AXI4-Lite port and eight scan chains. What
 the ports do is in the interface specification, and how the block is built is
 in the plan.
 
-The block is not signed off. Every figure below names the run record that gave
+The block is not signed off: the last ``make signoff`` (run release-4) signs
+off the slice and fails the top on two pins' slew, whose fix is in the flow but
+not yet in a release run. Every figure below names the run record that gave
 it, and the table gives the layout behind each run. Any figure that involves a
 memory macro is an estimate, because all four macro views are typical-only (see
 Typical-only macro views).
@@ -39,6 +41,12 @@ Typical-only macro views).
        ``916ee9b``, on the new clock trees and chains
      - both sign-off runs (the slice fails ``clocks`` on two pins, the top
        ``routing`` on four markers and ``levels``), the project's own checks
+   * - release-4
+     - both levels from a clean checkout by ``make signoff`` at commit
+       ``5961fdb``, and the ECO stages of commit ``31e5764`` on its layouts
+     - ``SIGNOFF PASS hje_slice`` and ``hje_slice_eco``; the top fails
+       ``electrical`` on two pins, before and after the ECO; the project's own
+       checks
 
 Ports
 -----
@@ -129,10 +137,11 @@ run at 200 MHz (5,000 ps) in phase.
 the channel between the slice rows (x 149.85, y 215.32 µm). ``clk_reg`` has its
 own tree from the pin beside it, and a delay at that pin brings its mean
 arrival to that of the spine's ``clk`` registers. Sign-off read the clock
-latency at SS as 553.0 ps and the skew as 83.0 ps (run top-routed-5). The
+latency at SS as 553.5 ps and the skew as 82.5 ps (run release-4). The
 chip's tree should take the block as a sink with about that insertion delay,
 so that the chip's registers facing the ports are balanced to the block's mean
-arrival. The latency at FF has not been recorded for the top.
+arrival. The mean arrival at FF is 319.7 ps for ``clk`` and 333.6 ps for
+``clk_reg`` (the same run).
 
 Resets
 ------
@@ -275,18 +284,17 @@ budget between the levels (the plan, IR drop).
      - Summed (3% allowed)
    * - ``VDD``
      - 2.26%
-     - 0.38%
-     - 2.64%
+     - 0.34%
+     - 2.60%
    * - ``VSS``
      - 2.36%
-     - 0.35%
+     - 0.36%
      - 2.72%
 
-The top's drops are from run top-routed-5, the slice's from run
-slice-routed-5, and the sums from ``make ir-sum-check`` in run release-2.
-Sign-off's power for the top is 339.5 mW at the typical corner on the
-``workload`` bench run (run top-routed-5), with each slice counted at its own
-54.0 mW (run slice-routed-5). Both the power and the drops are estimates,
+The drops are from the sign-off runs of release run 4, and the sums from its
+``make ir-sum-check``. Sign-off's power for the top is 339.0 mW at the typical
+corner on the ``workload`` bench run, with each slice counted at its own
+54.0 mW (the same run). Both the power and the drops are estimates,
 because the macros' power is a fixed figure for each instance.
 
 Test
@@ -340,11 +348,13 @@ record gives a shift check on a netlist with those chains.
 Hand-off views and corners
 --------------------------
 
-``make views`` builds both levels from the RTL to GDS (``slice-gds``,
-``slice-abstract``, ``top-gds``). At commit ``feb6acd``, with 8 threads for the
-slice and 12 for the top, the slice took 96 minutes to its views and the top
-155 minutes to its GDS (run release-2). The views land in ``build/hje_slice/``
-and ``build/hje_top/``.
+``make views`` builds both levels from the RTL to GDS and collects each
+level's hand-off files in ``build/views/hje_slice/`` and
+``build/views/hje_top/``, with a manifest that gives the commit, the run, and
+each file's size and SHA-256. ``make views-eco`` does the same for the two
+levels after the ECO, in ``build/views/hje_slice_eco/`` and
+``build/views/hje_top_eco/``. ``make signoff`` ends with both. No view is
+committed.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -352,25 +362,30 @@ and ``build/hje_top/``.
    * - View
      - Slice
      - Top
-   * - layout database, routed DEF, GDS
-     - ``final.odb``, ``final.def``, ``final.gds``
-     - the same, the GDS with the slice's stream merged in
+   * - GDS
+     - ``final.gds``
+     - ``final.gds``, with the slice's stream merged in
    * - netlist, and with supply pins
      - ``final.v``, ``final_power.v``
      - the same
-   * - parasitics, functional SDC as the final stage read it
-     - ``final.spef``, ``final.sdc``
+   * - parasitics
+     - ``final.spef``
      - the same
-   * - shift SDC
-     - ``constraints/hje_slice_shift.sdc``
-     - ``constraints/hje_top_shift.sdc``
-   * - abstract and timing views
-     - ``abstract/hje_slice.lef``, ``abstract/hje_slice_slow.lib``,
-       ``_typical.lib``, ``_fast.lib`` and ``_fast_early.lib``
-     - none
-   * - mean register latency
-     - ``abstract/hje_slice_slow.latency``, ``_typical`` and ``_fast``
-     - none
+   * - SDC for each mode
+     - ``hje_slice_func.sdc``, ``hje_slice_shift.sdc``
+     - ``hje_top_func.sdc``, ``hje_top_shift.sdc``
+   * - abstract
+     - ``hje_slice.lef``
+     - ``hje_top.lef``
+   * - timing views
+     - ``hje_slice_slow.lib``, ``_typical.lib``, ``_fast.lib`` and
+       ``_fast_early.lib``
+     - ``hje_top_slow.lib``, ``_typical.lib`` and ``_fast.lib``
+
+Each Liberty view is written in a session with its corner alone loaded, because
+with several corners loaded the fast view took the slow corner's clock-to-output
+delays. The top's views are written from the SDC without its driving cells,
+which would otherwise count into every arc.
 
 Setup and hold are timed at the slow corner, the kit's SS library at 0.63 V
 and 100 °C, and at the fast corner, FF. The typical corner, TT at 0.7 V, serves
@@ -384,10 +399,10 @@ it for hold at FF. On run top-routed-5 the early view read hold at the 1,068
 registers that capture slice outputs from 5.7 ps worse to 0.4 ps better than
 flat timing. Flat timing of both netlists with their SPEF (``make
 flat-timing-check``) therefore stays the measure of the paths across a slice
-edge. On run top-routed-8 it passes at SS and FF in both modes, with setup
-+24.1 ps at SS and hold +7.0 ps at FF. The slices' outputs into the FIFO input
-registers keep +15.4 ps at FF against the 5 ps margin that flat timing holds
-there.
+edge. On run release-4 it passes at SS and FF in both modes, with setup
++18.7 ps at SS and hold +6.1 ps at FF (inside a slice). The slices' outputs into
+spine registers keep +10.6 ps at FF against the 5 ps margin that flat timing
+holds there.
 
 The memory macros have LEF views only, so their 52 cells are empty in both GDS
 streams, and the chip must supply their layout.
@@ -411,16 +426,21 @@ The change replaces the function inside ``hje_bucket_index``. The outline, the
 pins and the macro placement stay fixed, and at most 3% of the slice's cell
 instances may be added, removed or moved. The change stands as patches in
 ``eco/``, which ``make eco-src`` applies to a copy of ``rtl/`` and ``tb/`` in
-``build/eco/src``, so the frozen sources still build the views above. A script
-on the routed slice database is to apply it. The patched slice and top have
+``build/eco/src``, so the frozen sources still build the views above. The patched slice and top have
 sign-off configurations of their own with the same limits, which read their
 views from ``build/hje_slice_eco/`` and ``build/hje_top_eco/`` under the same
 file names. The ECO must close in all four placed contexts and in flat timing.
 
-The path from the key register to the directory address pins, where the fold
-goes, kept 442 ps of setup at placement against the 250 ps that the ECO needs
-(run slice-place-12). No ECO layout has been built, so there is no ECO figure
-yet, and the ECO will bring a new set of views for both levels.
+``make eco-slice`` applies it to the routed slice, and ``make eco-top`` gives
+the top the ECO'd slice views and stream. On run release-4's layouts the ECO
+adds 396 cells and removes 24, none moved (1.71% of the slice's 24,559), and
+the slice signs off after it (``SIGNOFF PASS hje_slice_eco``). The directory
+address path keeps +380.8 ps of setup at SS before the ECO, alone and in each
+of the four placed contexts, and +107.3 ps after it alone, +112.7 ps in each
+placed context (flat timing). The top keeps its routed
+database through the ECO (setup +18.7 ps, hold +9.4 ps on the ECO'd views) and
+fails sign-off on the same two pins' slew as before it. The ECO brings its own
+set of views for both levels (Hand-off views and corners).
 
 Typical-only macro views
 ------------------------
@@ -447,18 +467,19 @@ the plain write and that read timing.
 Open items
 ----------
 
-- The top has not been routed on the slice of this commit. Its figures above
-  are from runs top-routed-5 and top-routed-8 on slice-routed-5, and ``make
-  signoff`` has not run on this commit.
-- Sign-off's pending list keeps two 'tool:' rows, ``hje_top:placement`` and
-  ``hje_top:macros``, because those checks read each slice as its bounding box.
-  ``make top-outline-check`` stands in and passes on the final top.
-- DRC ran on the deck's 264 sampled windows of 1,320 (run top-routed-5). DRC
-  and LVS were not run on run top-routed-8's layout.
-- ``make views`` writes no abstract and no timing view of ``hje_top``.
+- The top fails sign-off's ``electrical`` check on two pins of
+  ``fifo_data[640]`` at 331.3 ps of slew at SS against 320 ps, before and after
+  the ECO (run release-4). The flow now repairs the top with slew and
+  capacitance margins, and the fix has not yet run in ``make signoff``.
+- Sign-off's pending list keeps two 'tool:' rows for each top configuration,
+  ``placement`` and ``macros``, because those checks read each slice as its
+  bounding box. ``make top-outline-check`` stands in and passes on the final
+  top.
+- DRC ran on the deck's sampled windows (264 of the top's 1,320, 59 of the
+  slice's 294).
 - The macros' GDS cells are empty.
 - No SDC times scan capture with ``scan_mode`` high.
-- The top's clock latency at FF is not recorded.
 - The scan shift and four-state simulations are zero-delay, and the four-state
   run covers both resets together only.
-- The ECO is not built.
+- ``make signoff`` has not yet run through both levels before and after the
+  ECO in one sequence.

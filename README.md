@@ -14,42 +14,42 @@ hardened, L-shaped slice `hje_slice`, two placed MY on the west and two R0 on
 the east. Each slice holds 1,024 build rows in nine SRAM macros, and the spine
 keeps each slice's result FIFO in the slice's notch, 52 macros in all.
 
-![Routed top level, slices as their abstracts](runs/hje_top_release_3.png)
+![Routed top level, slices as their abstracts](runs/hje_top_release_4.png)
 
-The design is **not signed off**. The slice is signed off with this
-commit's clock tree (run slice-routed-7, `SIGNOFF PASS hje_slice`, recorded
-in `runs/signoff.csv`; it needed no ECO round, whose later change it does not
-include), but the top has not been built on it. The last `make signoff` from a
-clean
-checkout (run release-3, commit `916ee9b`, 219 minutes) built both levels to
-GDS on the new clock trees and restitched chains. Slack, DRC, LVS, IR drop,
-power and the project's own checks pass at both levels, and flat timing passes
-in all four sessions. Sign-off failed on two things, each now fixed in the
-flow and shown on that run's database, but not yet in a `make signoff`:
+The design is **not signed off**. The last `make signoff` from a clean
+checkout (run release-4, commit `5961fdb`, THREADS=10, TOP_THREADS=12) gave
+`SIGNOFF PASS hje_slice` and `SIGNOFF FAIL hje_top`. The top fails on one real
+item: two pins of the net `fifo_data[640]`, which an INVx1 drives 88 um, at
+331.3 ps of slew at SS against the 320 ps limit. Everything else on the top
+passes on the layout: slack (setup +18.7 ps at SS, hold +9.4 ps at FF), clocks,
+DRC on the deck's 264 sampled windows of 1,320, LVS, IR drop, power, no router
+marker, and the slice's verdict. Its routing and levels rows failed only
+because the pending list still held rows for them, which have gone since. The
+two 'tool:' rows stay open, with `make top-outline-check` standing in. Flat
+timing passes in all four sessions, and every own check passes.
 
-- `hje_slice` clocks: two clock pins at 99.5 ps of slew at TT (limit 60 ps),
-  where one delay chain served two registers 94 um apart. Each such register
-  now gets a chain of its own (commit `76ea48d`); run slice-routed-7 routed
-  the slice with it from the release's placement and signed it off (worst
-  clock slew 34.1 ps, skew 57.0 ps, setup +60.9 ps, hold +6.1 ps).
-- `hje_top` routing: four router markers that the ECO round's one session left.
-  The round now follows such a session with one on the markers' nets, which
-  took them to none (run top-eco-markers-1: routing, slack and electrical pass,
-  setup +14.9 ps, hold +8.8 ps). `levels` failed only because the slice did.
+The slew fix is in the flow: the top's global-route repair now keeps the
+slice's 20% slew and 10% capacitance margins, and the final stage calls its ECO
+round when a pin comes within a tenth of its slew limit, with a 10% margin in
+the round's repair. On release run 4's routed top the round took those two
+pins within the limit but left another, `_20808_/A` at 332.2 ps (run
+top-slew-1), so the electrical rows stay pending. The global route's margins
+need the top to be built again, which has not yet been done.
 
-The slice's registers now arrive within 59.3 ps of each other at SS (run
-slice-routed-5: 200.1 ps), and hold cells fall from 7,190 to 2,381 in the slice
-and from 7,104 to 5,144 at the top, where the register files' inputs keep the
-most (1,791). `signoff/pending` lists the top's two failures with the two
-'tool:' rows, where sign-off reads the slices as bounding boxes and `make
-top-outline-check` stands in.
+The ECO (the CRC-32 bucket index) ran on the release's layouts. The ECO'd slice
+signs off (`SIGNOFF PASS hje_slice_eco`: 396 cells added and 24 removed, 1.71%
+of 24,559 against 3%; directory address slack +380.8 to +107.3 ps at SS; frozen
+and equivalence pass). The top after the ECO keeps its routed database (its
+final stage found no reason for a round on the ECO'd views) and fails sign-off
+on the same two pins (`SIGNOFF FAIL hje_top_eco`, 25 passed, those pins now
+pending). `make signoff` now builds and signs
+off both levels before and after the ECO, and has not yet run whole, so there
+is no release 1.0.
 
-The ECO that changes the slice's bucket index to a CRC-32 fold is under way.
-Its specification, model, patches (`eco/`), benches and sign-off
-configurations are in, and its scripted stage ran on release run 3's routed
-slice (run slice-eco-1: 396 cells added and 22 removed, 1.70% against 3%;
-directory address slack +387.9 to +113.7 ps; frozen, equiv, slack and routing
-pass). The top after the ECO and release 1.0 are not done (see ECO below).
+The slice's registers arrive within 57.0 ps of each other at SS (run
+slice-routed-5: 200.1 ps). Hold cells fall from 7,190 to 2,381 in the slice and
+from 7,104 to 5,129 at the top, where the register files' inputs keep the most
+(1,790).
 
 The RTL was frozen at commit `e80737f`. Two changes followed, each with the
 failing sign-off check that called for it in its commit (`4ddbb6b`, `8cd7356`),
@@ -69,22 +69,23 @@ on typical-only views and is an estimate.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.066 GHz (0.938 ns) at SS | slice routed: setup +60.9 ps, hold +6.1 ps (FF), signed off; top routed after its ECO round: setup +14.7 ps, hold +9.0 ps (FF), sign-off's slack check | slice-routed-7, release-3 |
+| Core clock | 1.066 GHz (0.938 ns) at SS | slice: setup +60.9 ps, hold +6.1 ps (FF), signed off; top after its ECO round: setup +18.7 ps, hold +9.4 ps (FF), sign-off's slack check | release-4 |
 | Probe rate, one-entry chains, all slots passing | 95 per 100 cycles or more | 100 | top bench, run `test=workload` |
 | Chain step rate with four or more ready contexts | 95 per 100 cycles or more | 100 | slice bench, run `test=chain_step` |
 | Probe latency, one-entry chain | 11 cycles at most | 9 | slice bench, run `test=latency` |
-| Slice size | about 24,000 cells | 17,226 at synthesis (`NUM_CONTEXTS` 12), 20,926 routed with taps and buffers | contexts, release-3 |
-| Top size | about 14,000 cells | 21,346 at synthesis, 30,467 routed | top-place-2, release-3 |
-| Slice utilization | 53% | 52.9% at global route (cells 3,754 um2 with taps), 3,647 um2 of cells routed | release-3 |
+| Slice size | about 24,000 cells | 17,226 at synthesis (`NUM_CONTEXTS` 12), 20,919 routed with taps and buffers | contexts, release-4 |
+| Top size | about 14,000 cells | 21,346 at synthesis, 30,448 routed | top-place-2, release-4 |
+| Slice utilization | 53% | 52.9% (cells 3,752 um2 with taps), 3,646 um2 of cells routed | release-4 |
 | Slice outline | L, box 1.6 times taller than wide, notch about a fifth | 131.3 x 209.5 um, notch 58.8 x 92.9 um (19.8%) | slice-routed-2 |
-| Top die and channels | channels at most 10 um | 299.7 x 430.7 um, channel 9.6 um, spine 35.0 um | release-3 |
-| SLVT share | 32% of cells at most | slice 11.3%, top 7.3%, chip 10.2%, routed | release-3 |
-| Static IR drop | 3% per rail, 0.5% of it the slice's | slice 0.34% (VDD), 0.37% (VSS); top 2.26% (VDD), 2.36% (VSS); summed 2.60% and 2.73% | release-3 |
-| Routing, DRC, LVS | clean | slice routing and LVS clean, DRC clean on the deck's 59 sampled windows of 294; top LVS clean, DRC clean on 264 of 1,320 windows, 4 router markers after the ECO round, none after the round's new second session | release-3, top-eco-markers-1 |
-| Mutants caught | 85% of 30, 70% of 20 in control | slice 29 of 30 and 20 of 20; top 30 of 30 and 19 of 20 | release-3 sign-off runs |
-| Coverage | 90% of lines and branches | slice 100% and 100%, top 100% and 99.5% | release-3 sign-off runs |
-| Scan shift, four-state reset | every chain shifts, no unknown control output | both pass on both final netlists | release-3 |
-| Flat timing, port skew at the top | see the specification | all four sessions (func and shift, SS and FF) pass; setup +14.7 ps at SS; hold +9.0 ps at FF, +16.8 ps from the slices' outputs into spine registers against the 5 ps crossing margin, +10.4 ps inside a slice | release-3, `make flat-timing-check` |
+| Top die and channels | channels at most 10 um | 299.7 x 430.7 um, channel 9.6 um, spine 35.0 um | release-4 |
+| SLVT share | 32% of cells at most | slice 11.3%, top 7.3%, chip 10.2%, routed | release-4 |
+| Static IR drop | 3% per rail, 0.5% of it the slice's | slice 0.34% (VDD), 0.36% (VSS); top 2.26% (VDD), 2.36% (VSS); summed 2.60% and 2.72% | release-4 |
+| Routing, DRC, LVS | clean | slice routing and LVS clean, DRC clean on the deck's 59 sampled windows of 294; top routing and LVS clean, DRC clean on 264 of 1,320 windows | release-4 |
+| Electrical limits | Liberty's | slice passes; top fails on two pins of `fifo_data[640]`, 331.3 ps of slew at SS against 320 ps | release-4 |
+| Mutants caught | 85% of 30, 70% of 20 in control | slice 29 of 30 and 20 of 20; top 30 of 30 and 19 of 20 | release-4 sign-off runs |
+| Coverage | 90% of lines and branches | slice 100% and 100%, top 100% and 99.5% | release-4 sign-off runs |
+| Scan shift, four-state reset | every chain shifts, no unknown control output | both pass on both final netlists, before and after the ECO | release-4 |
+| Flat timing, port skew at the top | see the specification | all four sessions (func and shift, SS and FF) pass; setup +18.7 ps at SS; hold +6.1 ps at FF inside a slice, +10.6 ps from the slices' outputs into spine registers against the 5 ps crossing margin | release-4, `make flat-timing-check` |
 
 ## Using it
 
@@ -99,7 +100,9 @@ The test command, which `.ci/run` calls, is
     make ci THREADS=8
 
 It runs the reference model's self-test, the bump feed point check with its planted fault, `signoff run --only
-lock,design,bench,mutants,coverage` at both levels, the slice through global
+lock,design,bench,mutants,coverage` at both levels, the clock gate check and
+its faults, `signoff run --only lock,design,bench` on the patched slice after
+`make eco-src`, the planted faults of `eco-frozen-check` and `eco-top-synth`, the slice through global
 placement with `signoff run --early` on that database, the slice through
 detailed placement with its floorplan and scan check (`make
 slice-floorplan-check`) and that check's planted faults (`make
@@ -124,37 +127,46 @@ run allows; the stage report then says `eco_round skipped`. `SLICE_FINAL_ECO` an
 `TOP_FINAL_ECO` set it for one level. `build/` may be a
 link to a cache folder.
 
-`make signoff` builds both levels to GDS and runs `signoff run --record` on
-each, which writes the run's figures to `runs/signoff.csv`, then
-the project's own checks, which cover what sign-off does not measure. The
-slice's sign-off runs while the top is built on its views
-(`SLICE_SIGNOFF_THREADS`, 4 by default), and ends before the top's, whose
-`levels` check reads its verdict. `TOP_THREADS` (`THREADS` by default) sets the
-top's build, its sign-off jobs and the flat timing:
+`make signoff` builds both levels to GDS before and after the ECO and runs
+`signoff run --record` on all four configurations (`hje_slice`, `hje_top`,
+`hje_slice_eco`, `hje_top_eco`), which writes each run's figures to
+`runs/signoff.csv`. Then come two more DRC draws (`--seed 2` and `3`) on each
+ECO'd layout and the project's own checks on both pairs of layouts, which cover
+what sign-off does not measure. Work that does not wait on the step before it
+runs beside it: the slice's sign-off (`SLICE_SIGNOFF_THREADS`, 4 by default)
+and its ECO (`ECO_THREADS`, 4) while the top is built, and the ECO'd slice's
+sign-off while the top takes the ECO'd views. A slice's sign-off ends before
+its top's, whose `levels` check reads its verdict. `TOP_THREADS` (`THREADS` by
+default) sets the top's build and sign-off, and `CHECK_THREADS` (4) the own
+checks:
 
 | Target | Check |
 |---|---|
 | `scan-shift-check` | a pattern shifts through every chain of both final netlists |
 | `four-state-check` | no control output is unknown after reset, in Icarus from an all-X start |
 | `clock-gate-check` | the slice testbench's runs on the RTL, with a monitor on every clock gate that fails a pulse while its enable and `scan_en` are low |
-| `flat-timing-check` | both netlists and parasitics timed flat in sta, SS and FF, func and shift |
+| `flat-timing-check` | both netlists and parasitics timed flat in sta, SS and FF, func and shift, with the setup path into each slice's directory address |
 | `slvt-check`, `utilization-check`, `channel-check`, `pin-side-check`, `ir-sum-check` | SLVT share, L utilization, channels between slices, pin sides and the two levels' IR drops summed |
 | `top-outline-check` | no top instance over a slice's L body |
 | `bump-sources-check` | the top's bump feed points in its sign-off configuration match `scripts/bump_sources.py` (also in CI) |
+| `eco-frozen-check` | the ECO sign-off's frozen `except` names and goal cell count match the ECO's apply report (`make eco-frozen-write` writes them) |
+| `eco-top-synth` | stops when an ECO patch changes RTL that the top's synthesis reads, since the top after the ECO keeps its netlist |
 
 Each has a `-faults` target that plants bad inputs and passes only if the check
-fails on each. `make signoff` ends with `make views`, which collects each
-level's GDS, abstract LEF, Liberty per corner (the slice's early fast view too),
-netlist, SPEF and SDC per mode in `build/views/LEVEL/` with a manifest of the
+fails on each. `make signoff` ends with `make views` and `make views-eco`,
+which collect each level's GDS, abstract LEF, Liberty per corner (the slice's early fast view too),
+netlist, SPEF and SDC per mode in `build/views/LEVEL/` (`hje_slice`,
+`hje_top`, `hje_slice_eco`, `hje_top_eco`) with a manifest of the
 commit, the run and each file's SHA-256. The kit's extraction rules have one
 corner, so one SPEF serves both timing corners.
 
 `make signoff THREADS=10 TOP_THREADS=12 SLICE_SIGNOFF_THREADS=3` ran from a
-clean clone of commit `916ee9b` in a build folder of its own (run release-3,
-before `make views` was added): the slice to its views in 56 minutes and the
-top to its GDS in 110 more, its sign-off in 36, and the own checks in 15,
-ending `8 passed, 2 failed` after 219 minutes (the slice's and the top's
-sign-off, above).
+clean clone of commit `5961fdb` in a build folder of its own (run release-4,
+before the ECO steps were added): the slice to its views in 63 minutes and the
+top to its GDS in 128 more, its sign-off in 33, the own checks in 19 and the
+views in 2, ending `10 passed, 1 failed` after 244 minutes (the top's sign-off,
+above). The ECO stages beside it took 99 minutes for the slice and 6 for the
+top.
 
 ## ECO
 
@@ -179,11 +191,28 @@ netlists by register name, then ABC and Yosys proofs; `make
 eco-slice-cones-faults` plants a fault that only the proof sees), brings the
 changed cones into a copy of the routed database beside the directory's address
 pins, repairs hold on the touched nets, routes incrementally, refills, and
-writes the extraction, stream and views. Run slice-eco-1 ran it on release run
-3's slice. The frozen table's `except` names and the goal's cell count belong
-to that start database and must follow the pre-ECO slice that the release
-starts from. `make eco-top` (`flow/hje_top_eco.mk`) runs the top's final stage
-on a copy of its final database with the ECO'd slice views, and has not run.
+writes the extraction, stream and views. The frozen table's `except` names and
+the goal's cell count follow the start database: `make eco-frozen-write` writes
+them from the ECO's apply report, and `make eco-frozen-check` (a step of `make
+signoff`) fails when they differ, as they do for a slice built at another
+thread count than the committed list's (release run 4, THREADS=10). `make
+eco-top` (`flow/hje_top_eco.mk`) takes the top's netlist (`eco-top-synth`
+stops if a patch changes RTL that the top reads), runs the top's final stage on
+a copy of its final database with the ECO'd slice views, and writes its GDS and
+views.
+
+On release run 4's layouts (record `runs/2026-12-27-release-4.rst`):
+
+| Figure | Before the ECO | After the ECO |
+|---|---|---|
+| slice standard cells | 24,559 | 396 added, 24 removed, 0 moved (1.71%, limit 3%) |
+| directory address setup slack at SS, slice alone | +380.8 ps | +107.3 ps |
+| the same in u_slice0 to u_slice3, flat | +380.8 ps in each | +112.7 ps in each |
+| slice setup and hold (sign-off) | +60.9 and +6.1 ps | +39.1 and +7.2 ps |
+| slice worst clock pin slew at TT | 34.1 ps | 50.1 ps (the new `u_program.shadow_hash`) |
+| slice sign-off | `SIGNOFF PASS hje_slice` | `SIGNOFF PASS hje_slice_eco` (frozen, equiv, goals pass) |
+| top setup and hold (flow) | +18.7 and +9.4 ps | the same, no round; the database is unchanged |
+| top sign-off | fails electrical on 2 pins, 23 passed | fails electrical on the same 2 pins, 25 passed |
 
 ## Where things are
 
@@ -202,11 +231,17 @@ on a copy of its final database with the ECO'd slice views, and has not run.
 
 ## Open points
 
-- The two fixes since release run 3 (each branch register's own delay chain
-  in the slice's tree, and the ECO round's session for its own markers) have
-  been tried on that run's databases but not in a `make signoff`, which is the
-  next run. The top there is built on the release's slice views, which do not
-  have the new chains.
+- The top's slew fix (margins in its global-route repair, and the final stage
+  calling its ECO round within a tenth of the slew limit) has run on release
+  run 4's routed top only (run top-slew-1), not in a `make signoff`. The
+  hje_top_eco configuration keeps the same two pins pending, since the top
+  keeps its database through the ECO.
+- `make signoff` with the ECO (both levels before and after, four sign-off
+  runs, two further DRC draws on each ECO'd layout, own checks on both pairs,
+  both sets of views) has not run as one sequence. Its parts ran on release
+  run 4's build folder from a second checkout (the record says which), and the
+  further DRC draws ran on the ECO'd slice (both pass on 59 windows each)
+  and not on the ECO'd top, whose DRC took 69 minutes in its sign-off.
 - The slice's Liberty views hold one arc per output, from its latest path. For
   hold at FF the slice also writes an early view, with each output's earliest
   clock-to-output, which the top's flow reads as the fast corner's min library
@@ -235,14 +270,16 @@ on a copy of its final database with the ECO'd slice views, and has not run.
   pass over the die. The round's incremental global
   route ends congested (`-allow_congestion`); without that it stopped with
   GRT-0232.
-- Hold repair still adds cells. In release run 3 the slice has 2,381 (836
+- Hold repair still adds cells. In release run 4 the slice has 2,381 (839
   after the tree, the rest at global route, where the margin is 15 ps), of
-  which 1,571 on scan inputs and 634 at the ports, whose input budgets leave no
-  hold margin. The top has 5,144 (3,647 after the tree, 1,497 at global route),
-  72% of run top-routed-5's, short of the half aimed at: 1,791 are at the
+  which 1,565 on scan inputs and 633 at the ports, whose input budgets leave no
+  hold margin. The top has 5,129 (3,623 after the tree, 1,294 at global route
+  and 212 in the ECO round),
+  72% of run top-routed-5's, short of the half aimed at: 1,790 are at the
   register files' inputs, which the macro's typical-only view holds to about
-  50 ps of hold at every corner, and 1,222 on scan inputs. The top's global
-  route takes 33 minutes, most of it in hold repair and its incremental routes.
+  50 ps of hold at every corner, and 1,229 on scan inputs. The top's global
+  route took 46 minutes in release run 4 (33 in release run 3, without the ECO
+  beside it), most of it in hold repair and its incremental routes.
 - Surviving mutants: in the slice, a clock gate's test enable stuck at 1 (slot
   7's operand registers then also load in cycles without a valid pair, whose
   slot results no output uses, so only power differs); at the top, one bit of a
@@ -254,22 +291,23 @@ on a copy of its final database with the ECO'd slice views, and has not run.
 - Sign-off's placement and macro checks read a slice as its bounding box, which
   the notch FIFOs overlap; `make top-outline-check` stands in and passes on the
   final top (pending rows starting with `tool:`, tried again with signoff
-  1.6d on runs top-routed-3 to top-routed-5 and in release runs 2 and 3).
+  1.6d on runs top-routed-3 to top-routed-5 and in release runs 2 to 4, and on
+  the top after the ECO).
 - The top is 21,346 cells at synthesis against its 14,000 estimate, mostly
   flops of the skids, prefetch buffers and per-slice registers.
 - The scan-shift and four-state simulations are zero-delay, and the four-state
   run covers both resets together only.
-- The top's timing views (`top-views`) and `make views` were tried on
-  release run 3's final top but have not yet run inside `make signoff`.
 - The ECO stage mends hold on its new cells with a loop of its own, because
   `repair_timing -hold` stops (RSZ-3009) on the held cells around them, and
   estimates the nets that gained pins with `est::estimate_parasitic_net`, an
-  internal OpenROAD command. Its detailed route takes about 1 h 45 min at 2
-  threads, since the router's first passes sweep the whole die.
-- Surviving mutant of the patched slice: bit 4 of the CRC state stuck at 0
-  after the first step XORs every hashed bucket with one constant, which only
-  renames the buckets, so no port can show it; a wrong initial value or a
-  missing final XOR would be of the same kind.
+  internal OpenROAD command. Its detailed route took 88 minutes at 3 threads
+  in release run 4, since the router's first passes sweep the whole die. Its
+  new `u_program.shadow_hash` register reads 50.1 ps of clock slew at TT
+  (limit 60 ps), against 34.1 ps before the ECO.
+- Surviving mutant of the patched slice: a bit of the CRC stuck at 0 XORs
+  every hashed bucket with one constant (bit 4 of the final inversion in
+  release run 4's draw), which only renames the buckets, so no port can show
+  it; a wrong initial value or a missing final XOR would be of the same kind.
 - Two Verilator versions are installed (5.046 in `/usr/local/bin`, 5.032 in
   `/usr/bin`). The scan shift check is pinned to 5.046 at `/usr/local/bin/verilator`
   by `VERILATOR` and `VERILATOR_VERSION` in `scripts/simchecks.mk`, and stops when

@@ -308,6 +308,12 @@ On release run 4's layouts (record `runs/2026-12-27-release-4.rst`):
   every hashed bucket with one constant (bit 4 of the final inversion in
   release run 4's draw), which only renames the buckets, so no port can show
   it; a wrong initial value or a missing final XOR would be of the same kind.
+  The patched top's sign-off in release run 4 drew one more of that kind
+  (an inverted key bit into the CRC step) and one real miss of its bench:
+  `u_slice1.u_program.shadow_hash` loading from the configuration data in
+  every cycle instead of on writes of word 0. No run leaves the hash bit's
+  position of the configuration data otherwise than word 0 set it before a
+  table starts. A phase of the `tables` run that does so has not been written.
 - Two Verilator versions are installed (5.046 in `/usr/local/bin`, 5.032 in
   `/usr/bin`). The scan shift check is pinned to 5.046 at `/usr/local/bin/verilator`
   by `VERILATOR` and `VERILATOR_VERSION` in `scripts/simchecks.mk`, and stops when

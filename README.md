@@ -194,8 +194,9 @@ pins, repairs hold on the touched nets, routes incrementally, refills, and
 writes the extraction, stream and views. The frozen table's `except` names and
 the goal's cell count follow the start database: `make eco-frozen-write` writes
 them from the ECO's apply report, and `make eco-frozen-check` (a step of `make
-signoff`) fails when they differ, as they do for a slice built at another
-thread count than the committed list's (release run 4, THREADS=10). `make
+signoff`) fails when they differ, as it did with release run 3's names on
+release run 4's slice. The committed list follows the slice that release run 4
+built with THREADS=10; a slice built otherwise may need it written again. `make
 eco-top` (`flow/hje_top_eco.mk`) takes the top's netlist (`eco-top-synth`
 stops if a patch changes RTL that the top reads), runs the top's final stage on
 a copy of its final database with the ECO'd slice views, and writes its GDS and

@@ -287,7 +287,7 @@ bump-sources-check-faults:
 # all four configurations, then the project's own checks on both pairs. Each
 # sign-off run writes its figures to runs/signoff.csv (--record), which is committed
 # with the release run's record.
-.PHONY: signoff views
+.PHONY: signoff drc-seeds views
 VIEWS_DIR := build/views
 VIEWS_RUN ?= make views
 VIEWS = $(PYTHON) scripts/views.py --out $(VIEWS_DIR) --run "$(VIEWS_RUN)"
@@ -310,6 +310,10 @@ views: slice-gds slice-abstract top-gds top-views
 # the top is built.
 signoff:
 	THREADS=$(THREADS) TOP_THREADS=$(TOP_THREADS) scripts/signoff.sh
+
+# Two further DRC draws on each layout after the ECO, once make signoff has run
+drc-seeds:
+	THREADS=$(THREADS) scripts/drc_seeds.sh
 
 # Scan shift and four-state reset simulations of the final netlists
 include scripts/simchecks.mk

@@ -5,14 +5,16 @@
 # into the repository with the run's record. Work that does not wait on the step
 # before it runs in the background with a share of the threads: the slice's sign-off
 # and its ECO while the top is built, the ECO'd slice's sign-off while the top takes
-# its views. A top's sign-off must start after its slice's, whose verdict its
-# 'levels' check reads. Every step runs, and the last line counts them. A step that
-# cannot run counts as failed.
+# its ECO stage, the ECO'd top's beside the own checks. A top's sign-off must start
+# after its slice's, whose verdict its 'levels' check reads. Every step runs, and the
+# last line counts them. A step that cannot run counts as failed. The further DRC
+# draws on the ECO'd layouts are make drc-seeds (scripts/drc_seeds.sh), after this.
 set -u
 threads=${THREADS:-8}
 top_threads=${TOP_THREADS:-$threads}
 slice_threads=${SLICE_SIGNOFF_THREADS:-4}
 eco_threads=${ECO_THREADS:-4}
+eco_top_threads=${ECO_TOP_THREADS:-4}
 check_threads=${CHECK_THREADS:-4}
 if [ "$check_threads" -gt "$top_threads" ]; then
   check_threads=$top_threads
@@ -49,49 +51,39 @@ background slice-signoff signoff_run hje_slice "$slice_threads"
 background eco-slice make eco-slice THREADS="$eco_threads"
 step top-views make top-gds THREADS="$top_threads"
 join slice-signoff
-step top-signoff signoff_run hje_top "$top_threads"
-
-# after the ECO
 join eco-slice
 step eco-frozen make eco-frozen-check
+
+# The top's sign-off and the ECO'd slice's run beside the top's ECO stage, within
+# the top's share of threads.
+beside_threads=$(( top_threads - slice_threads - eco_top_threads > 1 ? top_threads - slice_threads - eco_top_threads : 1 ))
+background top-signoff signoff_run hje_top "$beside_threads"
 background slice-eco-signoff signoff_run hje_slice_eco "$slice_threads"
-step eco-top make eco-top THREADS="$top_threads"
+step eco-top make eco-top THREADS="$eco_top_threads"
+join top-signoff
 join slice-eco-signoff
-step top-eco-signoff signoff_run hje_top_eco "$top_threads"
 
-# Further draws of DRC windows on both layouts after the ECO, beside the own checks
-drc_seed() {
-  local config=$1 seed=$2 cores=$3
-  signoff run "signoff/$config.toml" --only drc --seed "$seed" --out "build/signoff/${config}_drc_seed$seed" -j "$cores"
-}
-seed_threads=$(( (top_threads - check_threads) / 2 > 1 ? (top_threads - check_threads) / 2 : 1 ))
-for seed in 2 3; do
-  background "top-eco-drc-seed$seed" drc_seed hje_top_eco "$seed" "$seed_threads"
-done
-
-# own checks, before and after the ECO
+# The ECO'd top's sign-off beside the own checks on the layouts before the ECO
+background top-eco-signoff signoff_run hje_top_eco "$(( top_threads - check_threads > 1 ? top_threads - check_threads : 1 ))"
 eco_layouts=(SLICE_NETLIST=build/hje_slice_eco/final.v TOP_NETLIST=build/hje_top_eco/final.v
   SLICE_DB=build/hje_slice_eco/final.odb TOP_DB=build/hje_top_eco/final.odb
   SLICE_SIGNOFF=build/signoff/hje_slice_eco TOP_SIGNOFF=build/signoff/hje_top_eco IR_SUM_ARGS=--eco)
 step scan-shift make scan-shift-check THREADS="$check_threads"
-step scan-shift-eco make scan-shift-check "${eco_layouts[@]}" SIMCHECK_BUILD=build/simcheck_eco \
-  THREADS="$check_threads"
 step four-state make four-state-check
-step four-state-eco make four-state-check "${eco_layouts[@]}" SIMCHECK_BUILD=build/simcheck_eco
 step clock-gate make clock-gate-check THREADS="$check_threads"
 step layout make layout-checks
-step layout-eco make layout-checks "${eco_layouts[@]}"
 step top-outline make top-outline-check OUTLINE_DB=build/hje_top/final.odb
-step top-outline-eco make top-outline-check OUTLINE_DB=build/hje_top_eco/final.odb
 step flat-timing make flat-timing-check THREADS="$check_threads"
-step flat-timing-eco make flat-timing-check "${eco_layouts[@]}" FLAT_OUT=build/flattiming/check_eco \
+step scan-shift-eco make scan-shift-check "${eco_layouts[@]}" SIMCHECK_BUILD=build/simcheck_eco \
   THREADS="$check_threads"
+step four-state-eco make four-state-check "${eco_layouts[@]}" SIMCHECK_BUILD=build/simcheck_eco
+step top-outline-eco make top-outline-check OUTLINE_DB=build/hje_top_eco/final.odb
+join top-eco-signoff
 
-for seed in 2 3; do
-  step "slice-eco-drc-seed$seed" drc_seed hje_slice_eco "$seed" "$check_threads"
-done
-join top-eco-drc-seed2
-join top-eco-drc-seed3
+# own checks that read the ECO'd sign-off runs
+step layout-eco make layout-checks "${eco_layouts[@]}"
+step flat-timing-eco make flat-timing-check "${eco_layouts[@]}" FLAT_OUT=build/flattiming/check_eco \
+  THREADS="$top_threads"
 
 # hand-off views of all four layouts
 step views make views THREADS="$top_threads" VIEWS_RUN="make signoff"

@@ -182,7 +182,7 @@
        if (result_keep != 32'hffff_ffff)
          fail($sformatf("result with tkeep %h", result_keep));
        if (result_user && result_data[127:0] != 128'h0)
-@@ -1550,6 +1570,66 @@
+@@ -1550,6 +1570,92 @@
      stage_probes(30, 80, -1);
      submit_probe(id);
      check_rest();
@@ -193,9 +193,13 @@
 +
 +  // A lone probe whose key holds the oldest and newest row of its chain gives its
 +  // two results 2 cycles apart for each row walked between them.
-+  task automatic time_lone_walk(input logic [31:0] key, input bit hashed);
-+    int id;
-+    int chain = 0;
++  task automatic time_lone_walk(input logic [31:0] key, input program_t built);
++    int     id;
++    int     chain = 0;
++    bit     hashed = built.control[8];
++    int     slice = fold(key);
++    int     operand_a = built.slot[7][10:8];
++    longint apart;
 +    foreach (rows[i])
 +      if (fold(rows[i][31:0]) == fold(key) && bucket_of(rows[i][31:0], hashed) == bucket_of(key, hashed))
 +        chain++;
@@ -203,48 +207,70 @@
 +    staged.push_back(tuple_of(key, 0, 0, 0));
 +    submit_probe(id);
 +    wait_batch_end(id, 4000);
-+    $display("lone probe on a chain of %0d rows (bucket_hash %0d): results %0d cycles apart, %0d expected", chain,
-+             hashed, batch_last_result[id] - batch_first_result[id], 2 * (chain - 1));
-+    if (batch_last_result[id] - batch_first_result[id] != 2 * (chain - 1))
-+      fail($sformatf("lone probe results %0d cycles apart on a chain of %0d rows with bucket_hash %0d",
-+                     batch_last_result[id] - batch_first_result[id], chain, hashed));
++    apart = batch_last_result[id] - batch_first_result[id];
++    $display("slice %0d: lone probe on a chain of %0d rows (bucket_hash %0d, slot 7 operand A %0d): results %0d cycles apart, %0d expected",
++             slice, chain, hashed, operand_a, apart, 2 * (chain - 1));
++    if (apart != 2 * (chain - 1))
++      fail($sformatf("slice %0d: lone probe results %0d cycles apart on a chain of %0d rows with bucket_hash %0d, table built with slot 7 off and operand A %0d",
++                     slice, apart, chain, hashed, operand_a));
 +  endtask
 +
-+  // bucket_hash reaches the slices and holds for a table: keys of one slice that
++  // bucket_hash reaches every slice and holds for a table: keys of each slice that
 +  // share a CRC bucket, and others that share their low ten bits
 +  task automatic hash_walks();
-+    program_t     hashed;
-+    logic [31:0]  probe_key;
++    program_t     programs [2];
++    logic [31:0]  probe_keys [4];
 +    logic [31:0]  key;
++    int           count;
 +    int           id;
 +
-+    hashed = plain_program(0);
-+    hashed.control[8] = 1'b1;
-+    ready_mode = 0;
-+    probe_key = key_for(0, $urandom_range(0, TABLE_ROWS - 1));
-+    rows.delete();
-+    rows.push_back(tuple_of(probe_key, 1, 0, 0));
-+    while (rows.size() < 13) begin
-+      key = $urandom;
-+      key[31:30] = key[31:30] ^ fold(key);
-+      if (hashed_bucket(key) == hashed_bucket(probe_key) && key[9:0] != probe_key[9:0])
-+        rows.push_back(small_tuple(key));
++    // Every slot is off in both programs, with an even operand A under bucket_hash 1
++    // and an odd one under bucket_hash 0. Bit 8 of each slot word then differs from
++    // the control bit, so a slice that takes bucket_hash from any word but the
++    // control word walks the other chain.
++    programs[0] = plain_program(0);
++    programs[0].control[8] = 1'b1;
++    programs[1] = plain_program(0);
++    for (int slot = 0; slot < 8; slot++) begin
++      programs[0].slot[slot] = slot_word(0, $urandom_range(0, 7), 2 * $urandom_range(0, 3), $urandom_range(0, 7));
++      programs[1].slot[slot] = slot_word(0, $urandom_range(0, 7), 2 * $urandom_range(0, 3) + 1, $urandom_range(0, 7));
 +    end
-+    for (int i = 0; i < 200; i++)
-+      rows.push_back(small_tuple(key_for(0, probe_key[9:0])));
-+    rows.push_back(tuple_of(probe_key, 2, 0, 0));
++    ready_mode = 0;
++
++    // chains of every slice
++    rows.delete();
++    for (int slice = 0; slice < 4; slice++) begin
++      probe_keys[slice] = key_in(slice);
++      rows.push_back(tuple_of(probe_keys[slice], 1, 0, 0));
++      count = 0;
++      while (count < 12) begin
++        key = $urandom;
++        key[31:30] = key[31:30] ^ fold(key) ^ 2'(slice);
++        if (hashed_bucket(key) == hashed_bucket(probe_keys[slice]) && key[9:0] != probe_keys[slice][9:0]) begin
++          rows.push_back(small_tuple(key));
++          count++;
++        end
++      end
++      for (int i = 0; i < 200; i++)
++        rows.push_back(small_tuple(key_for(slice, probe_keys[slice][9:0])));
++      rows.push_back(tuple_of(probe_keys[slice], 2, 0, 0));
++    end
 +
 +    for (int round = 0; round < 2; round++) begin
++      $display("hash walks: table built with bucket_hash %0d, slot 7 off with operand A %0d; probes with bucket_hash %0d, slot 7 off with operand A %0d",
++               programs[round].control[8], programs[round].slot[7][10:8],
++               programs[1 - round].control[8], programs[1 - round].slot[7][10:8]);
 +      wait_quiet(20000);
-+      load_program(round == 0 ? hashed : plain_program(0), 1'b1);
++      load_program(programs[round], 1'b1);
 +      wait_cycles(15);
 +      foreach (rows[i])
 +        staged.push_back(rows[i]);
 +      submit_build(id);
 +      wait_quiet(20000);
-+      load_program(round == 0 ? plain_program(0) : hashed, 1'b1);
++      load_program(programs[1 - round], 1'b1);
 +      wait_cycles(15);
-+      time_lone_walk(probe_key, round == 0);
++      for (int slice = 0; slice < 4; slice++)
++        time_lone_walk(probe_keys[slice], programs[round]);
 +    end
    endtask
  

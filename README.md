@@ -130,15 +130,18 @@ link to a cache folder.
 `make signoff` builds both levels to GDS before and after the ECO and runs
 `signoff run --record` on all four configurations (`hje_slice`, `hje_top`,
 `hje_slice_eco`, `hje_top_eco`), which writes each run's figures to
-`runs/signoff.csv`. Then come two more DRC draws (`--seed 2` and `3`) on each
-ECO'd layout and the project's own checks on both pairs of layouts, which cover
-what sign-off does not measure. Work that does not wait on the step before it
-runs beside it: the slice's sign-off (`SLICE_SIGNOFF_THREADS`, 4 by default)
-and its ECO (`ECO_THREADS`, 4) while the top is built, and the ECO'd slice's
-sign-off while the top takes the ECO'd views. A slice's sign-off ends before
-its top's, whose `levels` check reads its verdict. `TOP_THREADS` (`THREADS` by
-default) sets the top's build and sign-off, and `CHECK_THREADS` (4) the own
-checks:
+`runs/signoff.csv`. Then come the project's own checks on both pairs of
+layouts, which cover what sign-off does not measure. Work that does not wait
+on the step before it runs beside it: the slice's sign-off
+(`SLICE_SIGNOFF_THREADS`, 4 by default) and its ECO (`ECO_THREADS`, 4) while
+the top is built; the top's sign-off and the ECO'd slice's while the top takes
+the ECO'd views (`ECO_TOP_THREADS`, 4); the ECO'd top's sign-off while the own
+checks run on the layouts before the ECO. A slice's sign-off ends before its
+top's, whose `levels` check reads its verdict. `TOP_THREADS` (`THREADS` by
+default) sets the top's build and the share of the runs beside it, and
+`CHECK_THREADS` (4) the own checks. `make drc-seeds` follows: two more DRC
+draws (`--seed 2` and `3`) on each ECO'd layout, the top's two beside the
+slice's. The own checks are:
 
 | Target | Check |
 |---|---|
@@ -312,9 +315,12 @@ On release run 4's layouts (record `runs/2026-12-27-release-4.rst`):
   The patched top's sign-off in release run 4 drew one more of that kind
   (an inverted key bit into the CRC step) and one real miss of its bench:
   `u_slice1.u_program.shadow_hash` loading from the configuration data in
-  every cycle instead of on writes of word 0. No run leaves the hash bit's
-  position of the configuration data otherwise than word 0 set it before a
-  table starts. A phase of the `tables` run that does so has not been written.
+  every cycle instead of on writes of word 0. The `tables` run's hash phase
+  now builds chains in all four slices and gives every slot word the opposite
+  of the control word's hash bit at that bit position (slots off, so results
+  do not change). `signoff run signoff/hje_top_eco.toml --only bench,mutants`
+  on that patch then caught it in `test=tables` (29 of 30, the CRC renaming
+  left; control 19 of 20 with the clear address bit below).
 - Two Verilator versions are installed (5.046 in `/usr/local/bin`, 5.032 in
   `/usr/bin`). The scan shift check is pinned to 5.046 at `/usr/local/bin/verilator`
   by `VERILATOR` and `VERILATOR_VERSION` in `scripts/simchecks.mk`, and stops when

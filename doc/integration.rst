@@ -9,10 +9,11 @@ resets, three AXI4-Stream ports, an AXI4-Lite port and eight scan chains. What
 the ports do is in the interface specification, and how the block is built is
 in the plan.
 
-The block is not signed off: the last ``make signoff`` (run release-4) signs
-off the slice and fails the top on two pins' slew, whose fix is in the flow but
-not yet in a release run. Every figure below names the run record that gave
-it, and the table gives the layout behind each run. Any figure that involves a
+Release 1.0 is run release-5, one ``make signoff`` through both levels before
+and after the ECO. It signs off the slice before and after the ECO, and leaves
+the top open only on two 'tool:' rows of sign-off, which reads each slice as
+its bounding box (Open items). Every figure below names the run record that
+gave it, and the table gives the layout behind each run. Any figure that involves a
 memory macro is an estimate, because all four macro views are typical-only (see
 Typical-only macro views).
 
@@ -46,6 +47,13 @@ Typical-only macro views).
        ``5961fdb``, and the ECO stages of commit ``31e5764`` on its layouts
      - ``SIGNOFF PASS hje_slice`` and ``hje_slice_eco``; the top fails
        ``electrical`` on two pins, before and after the ECO; the project's own
+       checks
+   * - release-5
+     - both levels before and after the ECO from a clean checkout by one
+       ``make signoff`` (commit ``153a7f1``; the record says how it was
+       restarted once after the slice)
+     - ``SIGNOFF PASS hje_slice`` and ``hje_slice_eco``, ``SIGNOFF OPEN
+       hje_top`` and ``hje_top_eco`` on their 'tool:' rows; the project's own
        checks
 
 Ports
@@ -137,11 +145,11 @@ run at 200 MHz (5,000 ps) in phase.
 the channel between the slice rows (x 149.85, y 215.32 µm). ``clk_reg`` has its
 own tree from the pin beside it, and a delay at that pin brings its mean
 arrival to that of the spine's ``clk`` registers. Sign-off read the clock
-latency at SS as 553.5 ps and the skew as 82.5 ps (run release-4). The
+latency at SS as 553.0 ps and the skew as 82.3 ps (run release-5). The
 chip's tree should take the block as a sink with about that insertion delay,
 so that the chip's registers facing the ports are balanced to the block's mean
-arrival. The mean arrival at FF is 319.7 ps for ``clk`` and 333.6 ps for
-``clk_reg`` (the same run).
+arrival. The mean arrival of the port registers at FF is about 320 ps for
+``clk`` and 333.4 ps for ``clk_reg`` (the same run).
 
 Resets
 ------
@@ -291,7 +299,7 @@ budget between the levels (the plan, IR drop).
      - 0.36%
      - 2.72%
 
-The drops are from the sign-off runs of release run 4, and the sums from its
+The drops are from the sign-off runs of release run 5, and the sums from its
 ``make ir-sum-check``. Sign-off's power for the top is 339.0 mW at the typical
 corner on the ``workload`` bench run, with each slice counted at its own
 54.0 mW (the same run). Both the power and the drops are estimates,
@@ -399,9 +407,9 @@ it for hold at FF. On run top-routed-5 the early view read hold at the 1,068
 registers that capture slice outputs from 5.7 ps worse to 0.4 ps better than
 flat timing. Flat timing of both netlists with their SPEF (``make
 flat-timing-check``) therefore stays the measure of the paths across a slice
-edge. On run release-4 it passes at SS and FF in both modes, with setup
-+18.7 ps at SS and hold +6.1 ps at FF (inside a slice). The slices' outputs into
-spine registers keep +10.6 ps at FF against the 5 ps margin that flat timing
+edge. On run release-5 it passes at SS and FF in both modes, with setup
++20.4 ps at SS and hold +6.1 ps at FF (inside a slice). The slices' outputs into
+spine registers keep +11.0 ps at FF against the 5 ps margin that flat timing
 holds there.
 
 The memory macros have LEF views only, so their 52 cells are empty in both GDS
@@ -432,14 +440,14 @@ views from ``build/hje_slice_eco/`` and ``build/hje_top_eco/`` under the same
 file names. The ECO must close in all four placed contexts and in flat timing.
 
 ``make eco-slice`` applies it to the routed slice, and ``make eco-top`` gives
-the top the ECO'd slice views and stream. On run release-4's layouts the ECO
-adds 396 cells and removes 24, none moved (1.71% of the slice's 24,559), and
-the slice signs off after it (``SIGNOFF PASS hje_slice_eco``). The directory
-address path keeps +380.8 ps of setup at SS before the ECO, alone and in each
-of the four placed contexts, and +107.3 ps after it alone, +112.7 ps in each
-placed context (flat timing). The top keeps its routed
-database through the ECO (setup +18.7 ps, hold +9.4 ps on the ECO'd views) and
-fails sign-off on the same two pins' slew as before it. The ECO brings its own
+the top the ECO'd slice views and stream. In run release-5 the ECO adds 396
+cells and removes 24, none moved (1.71% of the slice's 24,559), and the slice
+signs off after it (``SIGNOFF PASS hje_slice_eco``). The directory address path
+keeps +380.8 ps of setup at SS before the ECO alone, and +107.3 ps after it
+alone, +112.7 ps in each of the four placed contexts (flat timing). The top's final stage on the ECO'd views ran one
+round for a net's slew (setup +31.6 ps, hold +10.2 ps after it), and the ECO'd
+top's sign-off is open only on its 'tool:' rows (setup +28.6 ps, hold
++10.1 ps). The ECO brings its own
 set of views for both levels (Hand-off views and corners).
 
 Typical-only macro views
@@ -467,19 +475,17 @@ the plain write and that read timing.
 Open items
 ----------
 
-- The top fails sign-off's ``electrical`` check on two pins of
-  ``fifo_data[640]`` at 331.3 ps of slew at SS against 320 ps, before and after
-  the ECO (run release-4). The flow now repairs the top with slew and
-  capacitance margins, and the fix has not yet run in ``make signoff``.
 - Sign-off's pending list keeps two 'tool:' rows for each top configuration,
   ``placement`` and ``macros``, because those checks read each slice as its
-  bounding box. ``make top-outline-check`` stands in and passes on the final
-  top.
+  bounding box. ``make top-outline-check`` stands in and passes on both final
+  tops (run release-5).
+- The top's worst slew is 289.2 ps at SS against 320 ps (run release-5), and
+  its final stage reads 9.6% of headroom, so a change that lengthens a spine
+  wire can take a pin over.
 - DRC ran on the deck's sampled windows (264 of the top's 1,320, 59 of the
-  slice's 294).
+  slice's 294), and on two further draws of each ECO'd layout, which pass
+  (run release-5); the other windows have not been checked.
 - The macros' GDS cells are empty.
 - No SDC times scan capture with ``scan_mode`` high.
 - The scan shift and four-state simulations are zero-delay, and the four-state
   run covers both resets together only.
-- ``make signoff`` has not yet run through both levels before and after the
-  ECO in one sequence.

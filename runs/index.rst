@@ -299,3 +299,21 @@ timing rests on typical-only views, so every slack here is an estimate.
      - 0
      - 0
      - 
+   * - `release-5 <2026-12-27-release-5.rst>`_
+     - both
+     - make signoff from a clean clone (commit 153a7f1, restarted once after the slice): SIGNOFF PASS hje_slice, SIGNOFF OPEN hje_top on its 'tool:' rows only (electrical passes, worst slew 289.2 ps at SS); flat timing and own checks pass
+     - +28.7
+     - 0
+     - +9.4 ps
+     - 0
+     - 0
+     - 4,909
+   * - `release-5, ECO <2026-12-27-release-5.rst>`_
+     - both
+     - the same make signoff after the ECO: SIGNOFF PASS hje_slice_eco (396 added, 24 removed, 1.71%); SIGNOFF OPEN hje_top_eco on its 'tool:' rows only (setup +28.6 ps, hold +10.1 ps, mutants 29 of 30)
+     - +39.1
+     - 0
+     - +7.2 ps
+     - 0
+     - 0
+     - 3,694

@@ -14,42 +14,65 @@ hardened, L-shaped slice `hje_slice`, two placed MY on the west and two R0 on
 the east. Each slice holds 1,024 build rows in nine SRAM macros, and the spine
 keeps each slice's result FIFO in the slice's notch, 52 macros in all.
 
-![Routed top level, slices as their abstracts](runs/hje_top_release_4.png)
+![Routed top level, slices as their abstracts](runs/hje_top_release_5.png)
 
-The design is **not signed off**. The last `make signoff` from a clean
-checkout (run release-4, commit `5961fdb`, THREADS=10, TOP_THREADS=12) gave
-`SIGNOFF PASS hje_slice` and `SIGNOFF FAIL hje_top`. The top fails on one real
-item: two pins of the net `fifo_data[640]`, which an INVx1 drives 88 um, at
-331.3 ps of slew at SS against the 320 ps limit. Everything else on the top
-passes on the layout: slack (setup +18.7 ps at SS, hold +9.4 ps at FF), clocks,
-DRC on the deck's 264 sampled windows of 1,320, LVS, IR drop, power, no router
-marker, and the slice's verdict. Its routing and levels rows failed only
-because the pending list still held rows for them, which have gone since. The
-two 'tool:' rows stay open, with `make top-outline-check` standing in. Flat
-timing passes in all four sessions, and every own check passes.
+## Release 1.0
 
-The slew fix is in the flow: the top's global-route repair now keeps the
-slice's 20% slew and 10% capacitance margins, and the final stage calls its ECO
-round when a pin comes within a tenth of its slew limit, with a 10% margin in
-the round's repair. On release run 4's routed top the round took those two
-pins within the limit but left another, `_20808_/A` at 332.2 ps (run
-top-slew-1), so the electrical rows stay pending. The global route's margins
-need the top to be built again, which has not yet been done.
+Release 1.0 is run release-5 (record `runs/2026-12-27-release-5.rst`): `make
+signoff` in a clean clone and a build folder of its own, which built both
+levels to GDS before and after the ECO, signed off all four configurations
+with `--record` (`runs/signoff.csv`), ran the project's own checks on both
+pairs of layouts and wrote the hand-off views. Its figures come from commit
+`153a7f1`. The sequence started on commit `5f2642b` and was stopped once the
+slice had its views, to give the sign-off runs beside the ECO their own
+thread shares (commit `5c6c1fb`). It started again in the same build folder,
+which kept every slice stage by the digest of its inputs. Before the top's
+sign-off the clone was brought to `153a7f1`, which only drops the top's
+electrical rows from the pending list, since the top's final stage read its
+worst slew 9.6% inside the limit.
 
-The ECO (the CRC-32 bucket index) ran on the release's layouts. The ECO'd slice
-signs off (`SIGNOFF PASS hje_slice_eco`: 396 cells added and 24 removed, 1.71%
-of 24,559 against 3%; directory address slack +380.8 to +107.3 ps at SS; frozen
-and equivalence pass). The top after the ECO keeps its routed database (its
-final stage found no reason for a round on the ECO'd views) and fails sign-off
-on the same two pins (`SIGNOFF FAIL hje_top_eco`, 25 passed, those pins now
-pending). `make signoff` now builds and signs
-off both levels before and after the ECO, and has not yet run whole, so there
-is no release 1.0.
+| Configuration | Verdict | Open |
+|---|---|---|
+| `hje_slice` | SIGNOFF PASS, 27 passed | nothing |
+| `hje_top` | SIGNOFF OPEN, 26 passed | placement, macros ('tool:') |
+| `hje_slice_eco` | SIGNOFF PASS, 28 passed | nothing |
+| `hje_top_eco` | SIGNOFF OPEN, 26 passed | placement, macros ('tool:') |
 
-The slice's registers arrive within 57.0 ps of each other at SS (run
-slice-routed-5: 200.1 ps). Hold cells fall from 7,190 to 2,381 in the slice and
-from 7,104 to 5,129 at the top, where the register files' inputs keep the most
-(1,790).
+The slice, before and after the ECO, is signed off. The top is open only on
+two 'tool:' rows: sign-off's placement and macro checks read each slice as its
+bounding box, which the result FIFOs in the notches overlap. `make
+top-outline-check`, which tests every top instance against the slices' L
+bodies, stands in and passes on both top layouts. Everything else passes at
+both levels, on the layout: slack at SS, TT and FF in func and shift, clocks,
+electrical limits, DRC on the deck's sampled windows, LVS, IR drop, power,
+equivalence, bench, coverage and mutants. Flat timing and every own check
+pass.
+
+| Figure | hje_slice | hje_top |
+|---|---|---|
+| setup at SS, hold at FF (sign-off) | +60.9 ps, +6.1 ps | +28.7 ps, +9.4 ps |
+| clock skew, worst clock pin slew at TT | 57.0 ps, 34.1 ps | 82.3 ps, 40.2 ps |
+| worst data slew at SS (limit 320 ps) | 298.2 ps | 289.2 ps |
+| IR drop VDD, VSS (summed at the top) | 0.34%, 0.36% | 2.26%, 2.36% (2.60%, 2.72%) |
+| power at TT | 54.0 mW | 339.0 mW |
+| hold cells | 2,381 | 5,137 |
+| standard cells routed | 20,919 (24,559 with taps) | 30,545 |
+
+The ECO (the CRC-32 bucket index, section ECO) in the same run:
+
+| Figure | Before the ECO | After the ECO |
+|---|---|---|
+| slice standard cells changed | | 396 added, 24 removed, 0 moved: 1.71% of 24,559 (limit 3%) |
+| directory address setup slack at SS, slice alone | +380.8 ps | +107.3 ps |
+| the same in u_slice0 to u_slice3, flat timing | +380.8 ps in each | +112.7 ps in each |
+| slice setup, hold (sign-off) | +60.9 ps, +6.1 ps | +39.1 ps, +7.2 ps |
+| top setup, hold (sign-off) | +28.7 ps, +9.4 ps | +28.6 ps, +10.1 ps |
+
+What is not covered: DRC ran on the deck's sampled windows (264 of the top's
+1,320, 59 of the slice's 294) and on two further draws of each ECO'd layout,
+which pass; how far the draws overlap has not been counted; the SRAM and register-file timing rests on typical-only
+views; the scan and four-state simulations are zero-delay. The open points
+below list the rest.
 
 The RTL was frozen at commit `e80737f`. Two changes followed, each with the
 failing sign-off check that called for it in its commit (`4ddbb6b`, `8cd7356`),
@@ -69,23 +92,23 @@ on typical-only views and is an estimate.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.066 GHz (0.938 ns) at SS | slice: setup +60.9 ps, hold +6.1 ps (FF), signed off; top after its ECO round: setup +18.7 ps, hold +9.4 ps (FF), sign-off's slack check | release-4 |
+| Core clock | 1.066 GHz (0.938 ns) at SS | slice: setup +60.9 ps, hold +6.1 ps (FF); top after its ECO round: setup +28.7 ps, hold +9.4 ps (FF); sign-off's slack check at both levels | release-5 |
 | Probe rate, one-entry chains, all slots passing | 95 per 100 cycles or more | 100 | top bench, run `test=workload` |
 | Chain step rate with four or more ready contexts | 95 per 100 cycles or more | 100 | slice bench, run `test=chain_step` |
 | Probe latency, one-entry chain | 11 cycles at most | 9 | slice bench, run `test=latency` |
-| Slice size | about 24,000 cells | 17,226 at synthesis (`NUM_CONTEXTS` 12), 20,919 routed with taps and buffers | contexts, release-4 |
-| Top size | about 14,000 cells | 21,346 at synthesis, 30,448 routed | top-place-2, release-4 |
-| Slice utilization | 53% | 52.9% (cells 3,752 um2 with taps), 3,646 um2 of cells routed | release-4 |
+| Slice size | about 24,000 cells | 17,226 at synthesis (`NUM_CONTEXTS` 12), 20,919 routed with buffers, 24,559 with taps | contexts, release-5 |
+| Top size | about 14,000 cells | 21,346 at synthesis, 30,545 routed | top-place-2, release-5 |
+| Slice utilization | 53% | 52.9% (cells 3,752 um2 with taps), 3,646 um2 of cells routed | release-5 |
 | Slice outline | L, box 1.6 times taller than wide, notch about a fifth | 131.3 x 209.5 um, notch 58.8 x 92.9 um (19.8%) | slice-routed-2 |
-| Top die and channels | channels at most 10 um | 299.7 x 430.7 um, channel 9.6 um, spine 35.0 um | release-4 |
-| SLVT share | 32% of cells at most | slice 11.3%, top 7.3%, chip 10.2%, routed | release-4 |
-| Static IR drop | 3% per rail, 0.5% of it the slice's | slice 0.34% (VDD), 0.36% (VSS); top 2.26% (VDD), 2.36% (VSS); summed 2.60% and 2.72% | release-4 |
-| Routing, DRC, LVS | clean | slice routing and LVS clean, DRC clean on the deck's 59 sampled windows of 294; top routing and LVS clean, DRC clean on 264 of 1,320 windows | release-4 |
-| Electrical limits | Liberty's | slice passes; top fails on two pins of `fifo_data[640]`, 331.3 ps of slew at SS against 320 ps | release-4 |
-| Mutants caught | 85% of 30, 70% of 20 in control | slice 29 of 30 and 20 of 20; top 30 of 30 and 19 of 20 | release-4 sign-off runs |
-| Coverage | 90% of lines and branches | slice 100% and 100%, top 100% and 99.5% | release-4 sign-off runs |
-| Scan shift, four-state reset | every chain shifts, no unknown control output | both pass on both final netlists, before and after the ECO | release-4 |
-| Flat timing, port skew at the top | see the specification | all four sessions (func and shift, SS and FF) pass; setup +18.7 ps at SS; hold +6.1 ps at FF inside a slice, +10.6 ps from the slices' outputs into spine registers against the 5 ps crossing margin | release-4, `make flat-timing-check` |
+| Top die and channels | channels at most 10 um | 299.7 x 430.7 um, channel 9.6 um, spine 35.0 um | release-5 |
+| SLVT share | 32% of cells at most | slice 11.3%, top 7.3%, chip 10.2%, routed | release-5 |
+| Static IR drop | 3% per rail, 0.5% of it the slice's | slice 0.34% (VDD), 0.36% (VSS); top 2.26% (VDD), 2.36% (VSS); summed 2.60% and 2.72% | release-5 |
+| Routing, DRC, LVS | clean | slice routing and LVS clean, DRC clean on the deck's 59 sampled windows of 294; top routing and LVS clean, DRC clean on 264 of 1,320 windows | release-5 |
+| Electrical limits | Liberty's | both pass; worst slew at SS 298.2 ps in the slice and 289.2 ps at the top, against 320 ps | release-5 |
+| Mutants caught | 85% of 30, 70% of 20 in control | slice 29 of 30 and 20 of 20; top 30 of 30 and 19 of 20 | release-5 sign-off runs |
+| Coverage | 90% of lines and branches | slice 100% and 100%, top 100% and 99.5% | release-5 sign-off runs |
+| Scan shift, four-state reset | every chain shifts, no unknown control output | both pass on both final netlists, before and after the ECO | release-5 |
+| Flat timing, port skew at the top | see the specification | all four sessions (func and shift, SS and FF) pass; setup +20.4 ps at SS; hold +6.1 ps at FF inside a slice, +11.0 ps from the slices' outputs into spine registers against the 5 ps crossing margin; port skew 26.7 ps on clk (limit 46.9) | release-5, `make flat-timing-check`, sign-off |
 
 ## Using it
 
@@ -163,13 +186,13 @@ netlist, SPEF and SDC per mode in `build/views/LEVEL/` (`hje_slice`,
 commit, the run and each file's SHA-256. The kit's extraction rules have one
 corner, so one SPEF serves both timing corners.
 
-`make signoff THREADS=10 TOP_THREADS=12 SLICE_SIGNOFF_THREADS=3` ran from a
-clean clone of commit `5961fdb` in a build folder of its own (run release-4,
-before the ECO steps were added): the slice to its views in 63 minutes and the
-top to its GDS in 128 more, its sign-off in 33, the own checks in 19 and the
-views in 2, ending `10 passed, 1 failed` after 244 minutes (the top's sign-off,
-above). The ECO stages beside it took 99 minutes for the slice and 6 for the
-top.
+In run release-5, `make signoff THREADS=10 TOP_THREADS=12
+SLICE_SIGNOFF_THREADS=3 ECO_THREADS=3 ECO_TOP_THREADS=4` took 63 minutes for
+the slice to its views (first start), then 214 minutes for the rest (second
+start): the top to GDS in 115 beside the slice's sign-off, its ECO and the
+ECO'd slice's sign-off; the top's ECO stage in 39 beside the top's sign-off
+(45); the own checks beside the ECO'd top's sign-off (39); flat timing after
+the ECO and the views. It ended `22 passed, 0 failed`.
 
 ## ECO
 
@@ -198,14 +221,16 @@ writes the extraction, stream and views. The frozen table's `except` names and
 the goal's cell count follow the start database: `make eco-frozen-write` writes
 them from the ECO's apply report, and `make eco-frozen-check` (a step of `make
 signoff`) fails when they differ, as it did with release run 3's names on
-release run 4's slice. The committed list follows the slice that release run 4
-built with THREADS=10; a slice built otherwise may need it written again. `make
+release run 4's slice. The committed list follows the slice that release runs
+4 and 5 built with THREADS=10 (the check passed in release run 5); a slice
+built otherwise may need it written again. `make
 eco-top` (`flow/hje_top_eco.mk`) takes the top's netlist (`eco-top-synth`
 stops if a patch changes RTL that the top reads), runs the top's final stage on
 a copy of its final database with the ECO'd slice views, and writes its GDS and
 views.
 
-On release run 4's layouts (record `runs/2026-12-27-release-4.rst`):
+In run release-5 (record `runs/2026-12-27-release-5.rst`), whose ECO'd slice
+is identical to release run 4's:
 
 | Figure | Before the ECO | After the ECO |
 |---|---|---|
@@ -215,8 +240,8 @@ On release run 4's layouts (record `runs/2026-12-27-release-4.rst`):
 | slice setup and hold (sign-off) | +60.9 and +6.1 ps | +39.1 and +7.2 ps |
 | slice worst clock pin slew at TT | 34.1 ps | 50.1 ps (the new `u_program.shadow_hash`) |
 | slice sign-off | `SIGNOFF PASS hje_slice` | `SIGNOFF PASS hje_slice_eco` (frozen, equiv, goals pass) |
-| top setup and hold (flow) | +18.7 and +9.4 ps | the same, no round; the database is unchanged |
-| top sign-off | fails electrical on 2 pins, 23 passed | fails electrical on the same 2 pins, 25 passed |
+| top setup and hold (flow) | +31.2 and +9.4 ps | +31.6 and +10.2 ps, after a round for one net's slew |
+| top sign-off | `SIGNOFF OPEN hje_top` ('tool:' rows), 26 passed | `SIGNOFF OPEN hje_top_eco` ('tool:' rows), 26 passed |
 
 ## Where things are
 
@@ -235,17 +260,14 @@ On release run 4's layouts (record `runs/2026-12-27-release-4.rst`):
 
 ## Open points
 
-- The top's slew fix (margins in its global-route repair, and the final stage
-  calling its ECO round within a tenth of the slew limit) has run on release
-  run 4's routed top only (run top-slew-1), not in a `make signoff`. The
-  hje_top_eco configuration keeps the same two pins pending, since the top
-  keeps its database through the ECO.
-- `make signoff` with the ECO (both levels before and after, four sign-off
-  runs, two further DRC draws on each ECO'd layout, own checks on both pairs,
-  both sets of views) has not run as one sequence. Its parts ran on release
-  run 4's build folder from a second checkout (the record says which), and the
-  further DRC draws ran on the ECO'd slice (both pass on 59 windows each)
-  and not on the ECO'd top, whose DRC took 69 minutes in its sign-off.
+- The top's slew margin is thin after its ECO round: the final stage reads
+  the worst slew 9.6% inside the limit (289.2 ps against 320 ps at sign-off),
+  just under the tenth at which it calls a round, so the ECO'd top's final
+  stage ran a round for one net. The round reroutes the nets it touches after
+  its repair has judged them. On release run 4's top (run top-slew-1) one such
+  net grew from 19.5 to 22.5 fF of wire and ended 3.8% over the limit; a
+  repair read again on the round's own extraction mends it (a trial on that
+  database, flow report only). The final stage does not yet do that.
 - The slice's Liberty views hold one arc per output, from its latest path. For
   hold at FF the slice also writes an early view, with each output's earliest
   clock-to-output, which the top's flow reads as the fast corner's min library
@@ -255,9 +277,13 @@ On release run 4's layouts (record `runs/2026-12-27-release-4.rst`):
   hold uncertainty there fell from 25 ps to 1 ps. That figure rests on one
   layout, and flat timing stays the measure of those paths.
 - DRC ran on the deck's sampled windows (264 of the top's 1,320, 59 of the
-  slice's 294; sign-off's default); the other windows have not been checked.
-- The top's ECO round takes 30 to 100 minutes a session, because the router's first
-  pass visits every tile of the die however small the patch: its incremental
+  slice's 294; sign-off's default), and on two further draws of each ECO'd
+  layout (run release-5); the windows outside those draws have not been
+  checked.
+- The top's final stage with its ECO round took 33 minutes on 12 threads in
+  release run 5, and 37 minutes on 4 threads for the ECO'd top's round of one
+  net, because the router's first pass visits every tile of the die however
+  small the patch: its incremental
   mode routes only the nets without wires but sets up every tile in pass 0, and
   it has no option to bound that pass to a region (read in the router's source
   and documentation). Its first session used to stop on a pin without access
@@ -274,16 +300,16 @@ On release run 4's layouts (record `runs/2026-12-27-release-4.rst`):
   pass over the die. The round's incremental global
   route ends congested (`-allow_congestion`); without that it stopped with
   GRT-0232.
-- Hold repair still adds cells. In release run 4 the slice has 2,381 (839
+- Hold repair still adds cells. In release run 5 the slice has 2,381 (839
   after the tree, the rest at global route, where the margin is 15 ps), of
   which 1,565 on scan inputs and 633 at the ports, whose input budgets leave no
-  hold margin. The top has 5,129 (3,623 after the tree, 1,294 at global route
-  and 212 in the ECO round),
-  72% of run top-routed-5's, short of the half aimed at: 1,790 are at the
+  hold margin. The top has 5,137 (3,623 after the tree, 1,294 at global route
+  and 220 in the ECO round),
+  72% of run top-routed-5's, short of the half aimed at: 1,796 are at the
   register files' inputs, which the macro's typical-only view holds to about
-  50 ps of hold at every corner, and 1,229 on scan inputs. The top's global
-  route took 46 minutes in release run 4 (33 in release run 3, without the ECO
-  beside it), most of it in hold repair and its incremental routes.
+  50 ps of hold at every corner, and 1,231 on scan inputs. The top's global
+  route took 39 minutes in release run 5, most of it in hold repair and its
+  incremental routes.
 - Surviving mutants: in the slice, a clock gate's test enable stuck at 1 (slot
   7's operand registers then also load in cycles without a valid pair, whose
   slot results no output uses, so only power differs); at the top, one bit of a
@@ -293,10 +319,10 @@ On release run 4's layouts (record `runs/2026-12-27-release-4.rst`):
   `make clock-gate-check` shows the slice's survivor, which sign-off's bench
   cannot hold because its design check refuses a bind inside the design.
 - Sign-off's placement and macro checks read a slice as its bounding box, which
-  the notch FIFOs overlap; `make top-outline-check` stands in and passes on the
-  final top (pending rows starting with `tool:`, tried again with signoff
-  1.6d on runs top-routed-3 to top-routed-5 and in release runs 2 to 4, and on
-  the top after the ECO).
+  the notch FIFOs overlap; `make top-outline-check` stands in and passes on
+  both final tops (pending rows starting with `tool:`, tried again with
+  signoff 1.6d on runs top-routed-3 to top-routed-5 and in release runs 2 to
+  5, before and after the ECO).
 - The top is 21,346 cells at synthesis against its 14,000 estimate, mostly
   flops of the skids, prefetch buffers and per-slice registers.
 - The scan-shift and four-state simulations are zero-delay, and the four-state
@@ -304,13 +330,14 @@ On release run 4's layouts (record `runs/2026-12-27-release-4.rst`):
 - The ECO stage mends hold on its new cells with a loop of its own, because
   `repair_timing -hold` stops (RSZ-3009) on the held cells around them, and
   estimates the nets that gained pins with `est::estimate_parasitic_net`, an
-  internal OpenROAD command. Its detailed route took 88 minutes at 3 threads
-  in release run 4, since the router's first passes sweep the whole die. Its
+  internal OpenROAD command. Its apply step took 77 minutes at 3 threads in
+  release run 5 (93 in release run 4), most of it in the router, since the
+  router's first passes sweep the whole die. Its
   new `u_program.shadow_hash` register reads 50.1 ps of clock slew at TT
   (limit 60 ps), against 34.1 ps before the ECO.
 - Surviving mutant of the patched slice: a bit of the CRC stuck at 0 XORs
   every hashed bucket with one constant (bit 4 of the final inversion in
-  release run 4's draw), which only renames the buckets, so no port can show
+  release runs 4 and 5), which only renames the buckets, so no port can show
   it; a wrong initial value or a missing final XOR would be of the same kind.
   The patched top's sign-off in release run 4 drew one more of that kind
   (an inverted key bit into the CRC step) and one real miss of its bench:

@@ -156,13 +156,15 @@ link to a cache folder.
 `runs/signoff.csv`. Then come the project's own checks on both pairs of
 layouts, which cover what sign-off does not measure. Work that does not wait
 on the step before it runs beside it: the slice's sign-off
-(`SLICE_SIGNOFF_THREADS`, 4 by default) and its ECO (`ECO_THREADS`, 4) while
-the top is built; the top's sign-off and the ECO'd slice's while the top takes
-the ECO'd views (`ECO_TOP_THREADS`, 4); the ECO'd top's sign-off while the own
-checks run on the layouts before the ECO. A slice's sign-off ends before its
-top's, whose `levels` check reads its verdict. `TOP_THREADS` (`THREADS` by
-default) sets the top's build and the share of the runs beside it, and
-`CHECK_THREADS` (4) the own checks. `make drc-seeds` follows: two more DRC
+(`SLICE_SIGNOFF_THREADS`, 4 by default), and beside it the slice's ECO
+(`ECO_THREADS`, 4) followed by the frozen list check and the ECO'd slice's
+sign-off, while the top is built; the
+top's sign-off while the top takes the ECO'd views (`ECO_TOP_THREADS`, 4) and
+the own checks that read no sign-off run; the ECO'd top's sign-off beside flat
+timing. A slice's sign-off ends before its top's, whose `levels` check reads
+its verdict. `THREADS` sets the slice's build, `TOP_THREADS` (`THREADS` by
+default) the top's and the views, `CHECK_THREADS` (4) the own checks, and the
+top's two sign-off runs take what `CORES` (all by default) leaves beside them. `make drc-seeds` follows: two more DRC
 draws (`--seed 2` and `3`) on each ECO'd layout, the top's two beside the
 slice's. The own checks are:
 

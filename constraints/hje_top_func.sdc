@@ -12,6 +12,14 @@ create_clock -name clk_reg -period 1876 [get_ports clk_reg]
 set_clock_uncertainty -setup 30 [get_clocks {clk clk_reg}]
 set_clock_uncertainty -hold 10 [get_clocks {clk clk_reg}]
 
+# The chip delivers clk_reg on a tree of its own, so its pin may run up to 30 ps
+# ahead of clk's or behind it. Paths between the clocks carry that offset on top of
+# the 30 and 10 ps, in both directions.
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks clk_reg] -setup 60
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks clk_reg] -hold 40
+set_clock_uncertainty -from [get_clocks clk_reg] -to [get_clocks clk] -setup 60
+set_clock_uncertainty -from [get_clocks clk_reg] -to [get_clocks clk] -hold 40
+
 # on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

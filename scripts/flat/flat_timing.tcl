@@ -312,6 +312,14 @@ proc judge_path {name min_max margin args} {
   report_checks -path_delay $min_max -format full_clock_expanded -fields {cap slew fanout} -digits 1 {*}$args >> $path_file
 }
 
+# clock crossings
+# Paths between clk and clk_reg carry the offset that the pins may have, as
+# inter-clock uncertainty in the functional SDC.
+foreach {from to} {clk clk_reg clk_reg clk} {
+  judge_path crossing_${from}_to_${to}_setup max 0 -from [get_clocks $from] -to [get_clocks $to]
+  judge_path crossing_${from}_to_${to}_hold min 0 -from [get_clocks $from] -to [get_clocks $to]
+}
+
 set register_cells [all_registers -cells]
 set macro_names {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_64x64}
 

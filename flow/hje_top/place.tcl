@@ -81,6 +81,61 @@ with_slices_as_cover {
 source flow/hje_top/scan.tcl
 check_constrained
 
+# Planned drivers
+# The result path's heads cross the spine from the lower FIFOs to the north pipes
+# and on to the merge, 80 to 220 um, and synthesis drives them with x1 and x2 cells.
+# Their placement estimate passed, but routed they read up to 12% over their slew
+# limit (fifo_data[640] behind an INVx1 over 88 um, release run 4). Every net whose
+# farthest load is more than 60 um from a weak driver gets an x4 driver of the same
+# function, or, where the library has none, a BUFx4f beside the driver.
+set long_net 60.0
+set resized 0
+set buffered 0
+set long_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} continue
+  set master_name [[[$driver getInst] getMaster] getName]
+  if {![regexp {^([A-Z][A-Z0-9]*?)x(\d+)(f?)_ASAP7_75t_(R|L|SL)$} $master_name -> function drive fast vt]} continue
+  if {$drive >= 3 || [string match ICG* $function]} continue
+  if {[lsearch -exact [lmap load $loads {[$load getMTerm] getName}] CLK] >= 0} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set farthest 0.0
+  foreach load $loads {
+    lassign [$load getAvgXY] found load_x load_y
+    set farthest [expr {max($farthest, (abs($load_x - $driver_x) + abs($load_y - $driver_y)) / double($dbu))}]
+  }
+  if {$farthest <= $long_net} continue
+  lappend long_nets [list $net $driver $function $vt $driver_x $driver_y]
+}
+foreach item $long_nets {
+  lassign $item net driver function vt driver_x driver_y
+  set strong "NULL"
+  foreach name [list ${function}x4_ASAP7_75t_$vt ${function}x4f_ASAP7_75t_$vt] {
+    set strong [[ord::get_db] findMaster $name]
+    if {$strong ne "NULL"} break
+  }
+  if {$strong ne "NULL"} {
+    [$driver getInst] swapMaster $strong
+    incr resized
+  } else {
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_$vt -net [$net getName] \
+      -location [list [to_um $driver_x] [to_um $driver_y]] \
+      -buffer_name planned_driver_$buffered -net_name planned_driver_net_$buffered
+    incr buffered
+  }
+}
+puts "planned drivers: [llength $long_nets] nets over $long_net um, $resized drivers resized, $buffered buffered"
+
 # repair
 # Repair leaves a net under case analysis alone, so scan_en is freed while repair
 # runs and gets a buffer tree to its 7,325 pins.

@@ -444,16 +444,74 @@ legalize_new $old_cells
 # Placement estimates go under the SPEF once the edits are in (estimate_changed_nets
 # in extract.tcl). A net that the edits gave new pins keeps its SPEF otherwise,
 # which leaves the new pins out, so each touched net is estimated once more.
-estimate_changed_nets
-set estimated 0
-foreach net [eco_touched_nets] {
-  set sta_net [get_nets -quiet [$net getName]]
-  if {$sta_net ne ""} {
-    est::estimate_parasitic_net $sta_net
-    incr estimated
+proc estimate_touched_nets {} {
+  estimate_changed_nets
+  set estimated 0
+  foreach net [eco_touched_nets] {
+    set sta_net [get_nets -quiet [$net getName]]
+    if {$sta_net ne ""} {
+      est::estimate_parasitic_net $sta_net
+      incr estimated
+    }
   }
+  puts "eco: $estimated touched nets estimated again"
 }
-puts "eco: $estimated touched nets estimated again"
+estimate_touched_nets
+
+# New loads on old drivers
+#
+# A pre-ECO cell that now drives new gates as well drives its old paths more
+# slowly. In release run 5 two new gates on the QN of u_build.write_phase (an
+# SDFHx1) took its net from 4.2 to 10.8 fF, and its path to a context's clock gate
+# lost 47 ps (+86.1 to +39.1). In run slice-eco-2 new gates in the ECO room hung on
+# far SDFHx1 outputs (u_build.key[12], u_program.cfg_slot[4]) read 295 to 301 ps of
+# slew against 320. Where such a driver's setup slack is now under the slice's
+# worst before the ECO, or a new load lies more than 30 um from it, its new loads go
+# behind a buffer beside it, so its old paths see one buffer input in their place.
+proc sta_pin {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "eco: no timing pin for $name"
+  }
+  return $pin
+}
+
+set far_load 30.0
+set isolated 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+  set driver ""
+  set new_loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal] && [lsearch -exact $added [$iterm getInst]] >= 0} {
+      lappend new_loads $iterm
+    }
+  }
+  if {$driver eq "" || ![llength $new_loads] || [lsearch -exact $added [$driver getInst]] >= 0} continue
+  lassign [$driver getAvgXY] found x y
+  set farthest 0.0
+  foreach load $new_loads {
+    lassign [$load getAvgXY] found load_x load_y
+    set farthest [expr {max($farthest, (abs($load_x - $x) + abs($load_y - $y)) / double($dbu))}]
+  }
+  set driver_pin [sta_pin $driver]
+  if {[get_property $driver_pin slack_max] >= $setup_before * 1e12 && $farthest <= $far_load} continue
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R \
+    -load_pins [lmap iterm $new_loads {sta_pin $iterm}] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name eco_isolate_$isolated -net_name eco_isolate_net_$isolated
+  lappend added [$block findInst eco_isolate_$isolated]
+  incr isolated
+}
+puts $report "new_load_buffers $isolated"
+puts "eco: $isolated old drivers get their new loads behind a buffer"
+if {$isolated > 0} {
+  legalize_new $old_cells
+  estimate_touched_nets
+}
 
 # Repair
 #
@@ -480,7 +538,14 @@ foreach inst $old_cells {
   }
 }
 
-repair_design
+# The slice's own margins, as at its global route. Where that repair stops on a
+# net whose loads are held (RSZ-3006 on the first try of run slice-eco-2), the
+# repair without margins runs instead, and the final stage judges the slew.
+if {[catch {repair_design -slew_margin 20 -cap_margin 10} message]} {
+  puts "eco: repair with margins stopped ($message), repaired without them"
+  puts $report "repair_design_margins failed"
+  repair_design
+}
 repair_timing -setup -setup_margin 5 -skip_last_gasp
 
 # Hold

@@ -30,6 +30,8 @@ set violations [router_violations $build_dir/final_eco_drc.rpt]
 set directory_slack [directory_slack slow]
 puts [format "final: setup %.1f ps, hold %.1f ps, %d router violations, directory address %.1f ps" \
   [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}] $violations $directory_slack]
+set slew_headroom [slew_headroom]
+require_slew_headroom $slew_headroom
 
 check_placement -verbose
 check_supplies
@@ -44,6 +46,7 @@ write_clock_report $build_dir/final.rpt
 set report [open $build_dir/final.rpt a]
 puts $report "route_violations $violations"
 puts $report [format "directory_address_slack_ps %.1f" $directory_slack]
+puts $report [format "slew_headroom_pct %.1f" [expr {$slew_headroom * 100}]]
 set handle [open $build_dir/apply.rpt]
 foreach line [split [read $handle] "\n"] {
   if {[regexp {^(directory_address_slack_before_ps|standard_cells_before|cells_\w+|fill_\w+|hold_buffers) -?[0-9.]+$} $line]} {

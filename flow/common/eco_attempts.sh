@@ -18,6 +18,12 @@ rm -f "$pin_file"
 export ECO_REROUTE=
 export ECO_MARKERS=
 
+# A second round (ECO_ROUND=2) starts from the markers that the first one left.
+if [ "${ECO_ROUND:-1}" -gt 1 ] && [ -s "$build/final_eco_drc.rpt" ]; then
+  cp "$build/final_eco_drc.rpt" "$build/final_eco_markers.rpt"
+  ECO_MARKERS=$build/final_eco_markers.rpt
+fi
+
 for attempt in $(seq 1 "$attempts"); do
   rm -f "$build/final_eco_failed" "$build/final_eco_drc.rpt"
   log=$build/final_eco_$attempt.log

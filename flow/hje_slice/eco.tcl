@@ -21,6 +21,7 @@ set ::routed_path $build_dir/final
 set ::routed_path_drc $build_dir/final_eco_drc.rpt
 set ::eco_marker_report $build_dir/detail_route_drc.rpt
 set ::eco_route_passes 16
+set ::eco_repair_design_args {-slew_margin 20 -cap_margin 10}
 
 # A round that fails leaves the routed database as it was, and the final pass then
 # reports the slack that the round could not mend. Hold is repaired to 10 ps, since

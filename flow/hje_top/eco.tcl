@@ -13,7 +13,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # 519 hold buffers of run top-routed-3, so it may end congested here and leave the
 # rest to the detailed router.
 set ::eco_global_route_args {-allow_congestion}
-set ::eco_repair_design_args {-slew_margin 10 -cap_margin 10}
+set ::eco_repair_design_args {-slew_margin 20 -cap_margin 10}
 
 set ::routed_path $build/final
 set ::routed_path_drc $build/final_eco_drc.rpt

@@ -1,7 +1,7 @@
-# Top level extraction and hand-off views, after at most one ECO round
+# Top level extraction and hand-off views, after at most two ECO rounds
 
-# The first pass reads the routed database; the pass after an ECO round reads the
-# database that the round wrote.
+# The first pass reads the routed database; the passes after an ECO round (eco,
+# then second) read the database that the round wrote.
 set pass [expr {[info exists ::env(FINAL_PASS)] ? $::env(FINAL_PASS) : "first"}]
 set input_db [expr {$pass eq "first" ? "detail_route.odb" : "final.odb"}]
 source flow/hje_top/corners.tcl
@@ -36,17 +36,20 @@ puts [format "final: %s pass, setup %.1f ps, hold %.1f ps" $pass \
   [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}]]
 set violations [final_route_violations $build $pass]
 
-# Sign-off read slew up to 3.5% higher than the flow on release run 4's top, so a
-# pin within a tenth of its limit calls for the round as well.
-set slew_headroom [sta::max_slew_check_slack_limit]
-puts [format "final: worst slew slack %.1f%% of its limit" [expr {$slew_headroom * 100}]]
-set eco_wanted [expr {$setup_slack < 0 || $hold_slack < 0 || $violations > 0 || $slew_headroom < 0.1}]
+# A round reroutes nets after its repair has judged them, and a rerouted net can
+# grow (run top-slew-1: 19.5 to 22.5 fF), so where the first round leaves a pin
+# inside the slew headroom, or router violations, a second one repairs on the
+# first one's extraction and routes the nets of its markers again.
+set slew_headroom [slew_headroom]
+set slew_wanted [expr {$slew_headroom < $::slew_headroom_limit}]
+set eco_wanted [expr {$setup_slack < 0 || $hold_slack < 0 || $violations > 0 || $slew_wanted}]
 set eco_allowed [eco_allowed]
-if {$pass eq "first" && $eco_wanted && $eco_allowed} {
+if {(($pass eq "first" && $eco_wanted) || ($pass eq "eco" && ($slew_wanted || $violations > 0))) && $eco_allowed} {
   close [open $eco_flag w]
   puts "final: ECO round needed"
   exit
 }
+require_slew_headroom $slew_headroom
 
 check_slice_outlines
 check_supplies
@@ -60,7 +63,8 @@ write_stage_report final $build/final.rpt 10 read
 write_clock_report $build/final.rpt
 write_top_notes $build/final.rpt
 set report [open $build/final.rpt a]
-puts $report "eco_rounds [expr {$pass eq "first" ? 0 : 1}]"
+puts $report "eco_rounds [dict get {first 0 eco 1 second 2} $pass]"
+puts $report [format "slew_headroom_pct %.1f" [expr {$slew_headroom * 100}]]
 puts $report "route_violations $violations"
 if {$pass eq "first" && $eco_wanted && !$eco_allowed} {
   puts $report "eco_round skipped"

@@ -1,6 +1,16 @@
 # Gilia-HJE build: the slice hje_slice, then the top hje_top
 
 THREADS ?= 4
+
+# layout threads
+# The placer, the router and repair give another layout at another thread count, and
+# the ECO's committed frozen list follows the layouts built at these counts, so
+# every layout stage runs at them whatever THREADS says. THREADS sets the checks
+# and the sign-off runs.
+override SLICE_LAYOUT_THREADS := 10
+override TOP_LAYOUT_THREADS := 12
+override ECO_LAYOUT_THREADS := 3
+override ECO_TOP_LAYOUT_THREADS := 4
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 
@@ -47,25 +57,25 @@ slice-synth:
 	@$(STAGE) --name hje_slice/synth --log $(SLICE_BUILD)/synth.log --outputs $(SLICE_BUILD)/synth.v \
 	  --inputs $(SLICE_RTL) $(SLICE_FUNC_SDC) flow/hje_slice/config.mk flow/common/synth.mk \
 	    flow/common/synth_report.py \
-	  --values "$(YOSYS_VERSION)" "$(OPENROAD_VERSION)" "$(SLICE_DONT_USE)" \
+	  --values "$(YOSYS_VERSION)" "$(OPENROAD_VERSION)" "threads=$(SLICE_LAYOUT_THREADS)" "$(SLICE_DONT_USE)" \
 	  -- "rm -rf $(SLICE_ORFS) && \
 	    $(ORFS_MAKE) -f $(FLOW_HOME)/Makefile \
 	      DESIGN_CONFIG=$(abspath flow/hje_slice/config.mk) \
 	      RESULTS_DIR=$(SLICE_ORFS)/results LOG_DIR=$(SLICE_ORFS)/logs \
 	      REPORTS_DIR=$(SLICE_ORFS)/reports OBJECTS_DIR=$(SLICE_ORFS)/objects \
-	      NUM_CORES=$(THREADS) DONT_USE_CELLS='$(SLICE_DONT_USE)' synth && \
+	      NUM_CORES=$(SLICE_LAYOUT_THREADS) DONT_USE_CELLS='$(SLICE_DONT_USE)' synth && \
 	    cp $(SLICE_ORFS)/results/1_2_yosys.v $(SLICE_BUILD)/synth.v && \
 	    $(PYTHON) flow/common/synth_report.py $(SLICE_ORFS)/reports/synth_stat.txt \
 	      > $(SLICE_BUILD)/synth.rpt && cat $(SLICE_BUILD)/synth.rpt"
 
 SLICE_OPENROAD = BUILD_DIR=$(SLICE_BUILD) FUNC_SDC=$(SLICE_FUNC_SDC) FLOW_HOME=$(FLOW_HOME) \
-  QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -exit
+  QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(SLICE_LAYOUT_THREADS) -exit
 
 # slice_stage, stage name and the inputs beyond its own script and the shared ones
 define slice_stage
 @$(STAGE) --name hje_slice/$(1) --log $(SLICE_BUILD)/$(1).log --outputs $(SLICE_BUILD)/$(1).odb \
   --inputs $(2) flow/hje_slice/$(1).tcl flow/hje_slice/settings.tcl $(COMMON_TCL) \
-  --values "$(OPENROAD_VERSION)" \
+  --values "$(OPENROAD_VERSION)" "threads=$(SLICE_LAYOUT_THREADS)" \
   -- "$(SLICE_OPENROAD) flow/hje_slice/$(1).tcl"
 endef
 
@@ -103,9 +113,11 @@ slice-global-route: slice-cts
 slice-detail-route: slice-global-route
 	$(call slice_stage,detail_route,$(SLICE_BUILD)/global_route.odb flow/common/fill.tcl)
 
-# Extraction, and where slack is missed or the router left violations one ECO
-# round in a session of its own, then extraction again. FINAL_ECO=0 skips the round,
-# SLICE_FINAL_ECO and TOP_FINAL_ECO set it for one level.
+# Extraction, and where slack is missed, the router left violations or a pin is
+# inside the slew headroom one ECO round in a session of its own, then extraction
+# again, and a second round where the first left a pin inside the headroom.
+# FINAL_ECO=0 skips the rounds, SLICE_FINAL_ECO and TOP_FINAL_ECO set it for one
+# level.
 FINAL_ECO ?= 1
 SLICE_FINAL_ECO ?= $(FINAL_ECO)
 TOP_FINAL_ECO ?= $(FINAL_ECO)
@@ -114,11 +126,14 @@ slice-final: slice-detail-route
 	  --inputs $(SLICE_BUILD)/detail_route.odb $(SLICE_FUNC_SDC) flow/hje_slice/final.tcl flow/hje_slice/eco.tcl \
 	    flow/common/eco_attempts.sh \
 	    flow/hje_slice/settings.tcl flow/common/extract.tcl flow/common/fill.tcl $(COMMON_TCL) \
-	  --values "$(OPENROAD_VERSION)" "FINAL_ECO=$(SLICE_FINAL_ECO)" \
+	  --values "$(OPENROAD_VERSION)" "threads=$(SLICE_LAYOUT_THREADS)" "FINAL_ECO=$(SLICE_FINAL_ECO)" \
 	  -- "FINAL_ECO=$(SLICE_FINAL_ECO) $(SLICE_OPENROAD) flow/hje_slice/final.tcl && \
 	    if [ -f $(SLICE_BUILD)/final_eco_needed ]; then \
 	      flow/common/eco_attempts.sh $(SLICE_BUILD) '$(SLICE_OPENROAD) flow/hje_slice/eco.tcl' && \
-	      FINAL_PASS=eco $(SLICE_OPENROAD) flow/hje_slice/final.tcl; fi"
+	      FINAL_PASS=eco $(SLICE_OPENROAD) flow/hje_slice/final.tcl; fi && \
+	    if [ -f $(SLICE_BUILD)/final_eco_needed ]; then \
+	      ECO_ROUND=2 flow/common/eco_attempts.sh $(SLICE_BUILD) '$(SLICE_OPENROAD) flow/hje_slice/eco.tcl' && \
+	      FINAL_PASS=second $(SLICE_OPENROAD) flow/hje_slice/final.tcl; fi"
 
 # The fakerams have LEF views only, so their cells stay empty in the stream.
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -162,7 +177,7 @@ slice-abstract: slice-$(subst _,-,$(SLICE_VIEW_SOURCE))
 	    $(if $(filter-out place,$(SLICE_VIEW_SOURCE)),$(SLICE_CORNERS:%=$(SLICE_ABSTRACT)/hje_slice_%.latency)) \
 	  --inputs $(SLICE_VIEW_INPUTS) $(SLICE_FUNC_SDC) flow/hje_slice/abstract_lef.tcl \
 	    flow/hje_slice/timing_model.tcl flow/hje_slice/settings.tcl $(COMMON_TCL) \
-	  --values "$(OPENROAD_VERSION)" \
+	  --values "$(OPENROAD_VERSION)" "threads=$(SLICE_LAYOUT_THREADS)" \
 	  -- "mkdir -p $(SLICE_ABSTRACT) && ABSTRACT_SOURCE=$(SLICE_VIEW_SOURCE) ABSTRACT_DIR=$(SLICE_ABSTRACT) \
 	    $(SLICE_OPENROAD) flow/hje_slice/abstract_lef.tcl \
 	    $(foreach corner,$(SLICE_CORNERS),&& CORNER=$(corner) ABSTRACT_SOURCE=$(SLICE_VIEW_SOURCE) \
@@ -181,7 +196,6 @@ slice-ci: slice-global-place
 
 SLICE_LEF := $(SLICE_ABSTRACT)/hje_slice.lef
 SLICE_LIB := $(SLICE_ABSTRACT)/hje_slice_slow.lib
-TOP_THREADS := $(THREADS)
 include flow/hje_top.mk
 
 # The top reads the slice's abstract, which is made first whenever the top is built.
@@ -292,24 +306,25 @@ VIEWS_DIR := build/views
 VIEWS_RUN ?= make views
 VIEWS = $(PYTHON) scripts/views.py --out $(VIEWS_DIR) --run "$(VIEWS_RUN)"
 
-# Each level's GDS, abstract LEF, Liberty for each corner, netlist, SPEF and SDC for
-# each mode, with a manifest. The kit's extraction rules have one corner, so one SPEF
-# serves both timing corners.
+# Each level's GDS, abstract LEF, Liberty for each corner, netlist, SPEF and a
+# standalone SDC for each mode and corner (scripts/views.mk), with a manifest. The
+# kit's extraction rules have one corner, so one SPEF serves both timing corners.
 views: slice-gds slice-abstract top-gds top-views
+	$(MAKE) --no-print-directory views-sdc
 	$(VIEWS) --level hje_slice gds=$(SLICE_BUILD)/final.gds lef=$(SLICE_ABSTRACT)/hje_slice.lef \
 	  $(foreach corner,$(SLICE_CORNERS),lib_$(corner)=$(SLICE_ABSTRACT)/hje_slice_$(corner).lib) \
 	  lib_fast_early=$(SLICE_ABSTRACT)/hje_slice_fast_early.lib \
 	  netlist=$(SLICE_BUILD)/final.v netlist_pg=$(SLICE_BUILD)/final_power.v spef=$(SLICE_BUILD)/final.spef \
-	  sdc_func=constraints/hje_slice_func.sdc sdc_shift=constraints/hje_slice_shift.sdc
+	  $(call view_sdc_views,hje_slice)
 	$(VIEWS) --level hje_top gds=$(TOP_BUILD)/final.gds lef=$(TOP_VIEW_DIR)/hje_top.lef \
 	  $(foreach corner,$(TOP_CORNERS),lib_$(corner)=$(TOP_VIEW_DIR)/hje_top_$(corner).lib) \
 	  netlist=$(TOP_BUILD)/final.v netlist_pg=$(TOP_BUILD)/final_power.v spef=$(TOP_BUILD)/final.spef \
-	  sdc_func=constraints/hje_top_func.sdc sdc_shift=constraints/hje_top_shift.sdc
+	  $(call view_sdc_views,hje_top)
 
 # The sequence builds the views itself, so that the slice's sign-off can run while
 # the top is built.
 signoff:
-	THREADS=$(THREADS) TOP_THREADS=$(TOP_THREADS) scripts/signoff.sh
+	THREADS=$(THREADS) scripts/signoff.sh
 
 # Two further DRC draws on each layout after the ECO, once make signoff has run
 drc-seeds:
@@ -324,3 +339,6 @@ include scripts/flat.mk
 # ECO of the CRC-32 bucket index, on the routed databases
 include flow/eco.mk
 include flow/hje_top_eco.mk
+
+# Hand-off SDCs that stand alone, and their check
+include scripts/views.mk

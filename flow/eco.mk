@@ -34,13 +34,13 @@ eco-slice-synth: eco-src
 	@$(STAGE) --name hje_slice_eco/synth --log $(ECO_BUILD)/synth.log --outputs $(ECO_BUILD)/synth.v \
 	  --inputs $(ECO_RTL) $(ECO_DESIGN) $(SLICE_FUNC_SDC) flow/hje_slice_eco/config.mk flow/common/synth.mk \
 	    flow/common/synth_report.py \
-	  --values "$(YOSYS_VERSION)" "$(OPENROAD_VERSION)" "$(SLICE_DONT_USE)" \
+	  --values "$(YOSYS_VERSION)" "$(OPENROAD_VERSION)" "threads=$(ECO_LAYOUT_THREADS)" "$(SLICE_DONT_USE)" \
 	  -- "rm -rf $(ECO_ORFS) && \
 	    $(ORFS_MAKE) -f $(FLOW_HOME)/Makefile \
 	      DESIGN_CONFIG=$(abspath flow/hje_slice_eco/config.mk) \
 	      RESULTS_DIR=$(ECO_ORFS)/results LOG_DIR=$(ECO_ORFS)/logs \
 	      REPORTS_DIR=$(ECO_ORFS)/reports OBJECTS_DIR=$(ECO_ORFS)/objects \
-	      NUM_CORES=$(THREADS) DONT_USE_CELLS='$(SLICE_DONT_USE)' synth && \
+	      NUM_CORES=$(ECO_LAYOUT_THREADS) DONT_USE_CELLS='$(SLICE_DONT_USE)' synth && \
 	    cp $(ECO_ORFS)/results/1_2_yosys.v $(ECO_BUILD)/synth.v && \
 	    $(PYTHON) flow/common/synth_report.py $(ECO_ORFS)/reports/synth_stat.txt \
 	      > $(ECO_BUILD)/synth.rpt && cat $(ECO_BUILD)/synth.rpt"
@@ -67,14 +67,14 @@ eco-slice-cones: eco-slice-synth
 # stand: the ECO never starts the slice's own flow. The round runs in up to three
 # sessions, as the final stage's (eco_attempts.sh).
 ECO_OPENROAD = BUILD_DIR=$(ECO_BUILD) START_DIR=$(ECO_START) FUNC_SDC=$(SLICE_FUNC_SDC) FLOW_HOME=$(FLOW_HOME) \
-  QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -exit
+  QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(ECO_LAYOUT_THREADS) -exit
 ECO_TCL := flow/hje_slice_eco/directory.tcl flow/hje_slice/settings.tcl flow/common/extract.tcl $(COMMON_TCL)
 
 eco-slice-apply: eco-slice-cones
 	@$(STAGE) --name hje_slice_eco/apply --log $(ECO_BUILD)/apply.log --outputs $(ECO_BUILD)/eco.odb \
 	  --inputs $(ECO_START)/final.odb $(ECO_START)/final.spef $(ECO_BUILD)/cones/cones.txt $(SLICE_FUNC_SDC) \
 	    flow/hje_slice_eco/apply.tcl flow/common/fill.tcl flow/common/eco_attempts.sh $(ECO_TCL) \
-	  --values "$(OPENROAD_VERSION)" \
+	  --values "$(OPENROAD_VERSION)" "threads=$(ECO_LAYOUT_THREADS)" \
 	  -- "flow/common/eco_attempts.sh $(ECO_BUILD) '$(ECO_OPENROAD) flow/hje_slice_eco/apply.tcl' && \
 	    if [ -f $(ECO_BUILD)/final_eco_failed ]; then echo 'eco: the round failed'; exit 1; fi && \
 	    cat $(ECO_BUILD)/apply.rpt"
@@ -83,7 +83,7 @@ eco-slice-final: eco-slice-apply
 	@$(STAGE) --name hje_slice_eco/final --log $(ECO_BUILD)/final.log \
 	  --outputs $(ECO_BUILD)/final.spef $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v \
 	  --inputs $(ECO_BUILD)/eco.odb $(ECO_BUILD)/apply.rpt $(SLICE_FUNC_SDC) flow/hje_slice_eco/final.tcl $(ECO_TCL) \
-	  --values "$(OPENROAD_VERSION)" \
+	  --values "$(OPENROAD_VERSION)" "threads=$(ECO_LAYOUT_THREADS)" \
 	  -- "$(ECO_OPENROAD) flow/hje_slice_eco/final.tcl"
 
 eco-slice-gds: eco-slice-final
@@ -104,7 +104,7 @@ eco-slice-abstract: eco-slice-final
 	    $(ECO_ABSTRACT)/hje_slice_fast_early.lib $(SLICE_CORNERS:%=$(ECO_ABSTRACT)/hje_slice_%.latency) \
 	  --inputs $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.spef $(SLICE_FUNC_SDC) flow/hje_slice/abstract_lef.tcl \
 	    flow/hje_slice/timing_model.tcl flow/hje_slice/settings.tcl $(COMMON_TCL) \
-	  --values "$(OPENROAD_VERSION)" \
+	  --values "$(OPENROAD_VERSION)" "threads=$(ECO_LAYOUT_THREADS)" \
 	  -- "mkdir -p $(ECO_ABSTRACT) && $(ECO_VIEW_ENV) $(ECO_OPENROAD) flow/hje_slice/abstract_lef.tcl \
 	    $(foreach corner,$(SLICE_CORNERS),&& CORNER=$(corner) $(ECO_VIEW_ENV) $(ECO_OPENROAD) flow/hje_slice/timing_model.tcl) \
 	    && CORNER=fast TIMING_VIEW=early $(ECO_VIEW_ENV) $(ECO_OPENROAD) flow/hje_slice/timing_model.tcl"

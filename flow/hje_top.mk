@@ -4,7 +4,6 @@
 
 TOP_BUILD := build/hje_top
 TOP_FUNC_SDC ?= constraints/hje_top_func.sdc
-TOP_THREADS ?= 4
 TOP_ORFS := $(abspath $(TOP_BUILD)/orfs)
 TOP_RTL := $(sort $(wildcard $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/hje_top.json'))['files']))")))
 
@@ -14,7 +13,7 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 TOP_TCL := flow/hje_top/setup.tcl flow/hje_top/geometry.tcl flow/hje_top/report.tcl $(COMMON_TCL)
 TOP_OPENROAD = TOP_BUILD=$(TOP_BUILD) TOP_FUNC_SDC=$(TOP_FUNC_SDC) SLICE_LEF=$(SLICE_LEF) \
-  SLICE_LIB=$(SLICE_LIB) FLOW_HOME=$(FLOW_HOME) openroad -no_init -threads $(TOP_THREADS) -exit
+  SLICE_LIB=$(SLICE_LIB) FLOW_HOME=$(FLOW_HOME) openroad -no_init -threads $(TOP_LAYOUT_THREADS) -exit
 
 .PHONY: top-synth top-floorplan top-place top-outline-check top-always
 
@@ -26,7 +25,7 @@ $(TOP_BUILD)/synth.odb: top-always
 	  --outputs $(TOP_BUILD)/synth.odb $(TOP_BUILD)/synth.v \
 	  --inputs $(TOP_RTL) $(TOP_FUNC_SDC) $(SLICE_LEF) $(SLICE_LIB) designs/hje_top.json \
 	    flow/hje_top/config.mk flow/common/synth.mk flow/common/synth_report.py \
-	  --values "$(YOSYS_VERSION)" "$(OPENROAD_VERSION)" "$(TOP_DONT_USE)" \
+	  --values "$(YOSYS_VERSION)" "$(OPENROAD_VERSION)" "threads=$(TOP_LAYOUT_THREADS)" "$(TOP_DONT_USE)" \
 	  -- "rm -rf $(TOP_ORFS) && \
 	    $(ORFS_MAKE) -f $(FLOW_HOME)/Makefile \
 	      DESIGN_CONFIG=$(abspath flow/hje_top/config.mk) \
@@ -34,7 +33,7 @@ $(TOP_BUILD)/synth.odb: top-always
 	      REPORTS_DIR=$(TOP_ORFS)/reports OBJECTS_DIR=$(TOP_ORFS)/objects \
 	      SDC_FILE=$(abspath $(TOP_FUNC_SDC)) \
 	      SLICE_LEF=$(abspath $(SLICE_LEF)) SLICE_LIB=$(abspath $(SLICE_LIB)) \
-	      NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(TOP_DONT_USE)' synth && \
+	      NUM_CORES=$(TOP_LAYOUT_THREADS) DONT_USE_CELLS='$(TOP_DONT_USE)' synth && \
 	    cp $(TOP_ORFS)/results/1_2_yosys.v $(TOP_BUILD)/synth.v && \
 	    cp $(TOP_ORFS)/results/1_synth.odb $(TOP_BUILD)/synth.odb && \
 	    $(PYTHON) flow/common/synth_report.py $(TOP_ORFS)/reports/synth_stat.txt \
@@ -44,7 +43,7 @@ top-floorplan: top-synth
 	@$(STAGE) --name hje_top/floorplan --log $(TOP_BUILD)/floorplan.log --outputs $(TOP_BUILD)/floorplan.odb \
 	  --inputs $(TOP_BUILD)/synth.odb $(TOP_FUNC_SDC) $(SLICE_LEF) $(SLICE_LIB) \
 	    flow/hje_top/floorplan.tcl flow/hje_top/pdn.tcl $(TOP_TCL) \
-	  --values "$(OPENROAD_VERSION)" \
+	  --values "$(OPENROAD_VERSION)" "threads=$(TOP_LAYOUT_THREADS)" \
 	  -- "$(TOP_OPENROAD) flow/hje_top/floorplan.tcl"
 
 # The picture is drawn from the placed DEF, which the stage writes beside its database.
@@ -53,7 +52,7 @@ top-place: top-floorplan
 	  --outputs $(TOP_BUILD)/place.odb $(TOP_BUILD)/place.rpt $(TOP_BUILD)/place.png \
 	  --inputs $(TOP_BUILD)/floorplan.odb $(TOP_FUNC_SDC) $(SLICE_LEF) $(SLICE_LIB) \
 	    flow/hje_top/place.tcl flow/hje_top/scan.tcl flow/common/picture.py $(TOP_TCL) \
-	  --values "$(OPENROAD_VERSION)" \
+	  --values "$(OPENROAD_VERSION)" "threads=$(TOP_LAYOUT_THREADS)" \
 	  -- "$(TOP_OPENROAD) flow/hje_top/place.tcl && \
 	    klayout -zz -r flow/common/picture.py -rd layout=$(TOP_BUILD)/place.def \
 	      -rd lefs='$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(SLICE_LEF)' -rd out=$(TOP_BUILD)/place.png"
@@ -73,7 +72,7 @@ TOP_VIEWS := $(SLICE_LEF) $(SLICE_LIB) $(dir $(SLICE_LIB))hje_slice_fast.lib \
 define top_stage
 @$(STAGE) --name hje_top/$(1) --log $(TOP_BUILD)/$(1).log --outputs $(TOP_BUILD)/$(1).odb \
   --inputs $(2) $(TOP_VIEWS) flow/hje_top/$(1).tcl $(TOP_ROUTE_TCL) \
-  --values "$(OPENROAD_VERSION)" \
+  --values "$(OPENROAD_VERSION)" "threads=$(TOP_LAYOUT_THREADS)" \
   -- "$(TOP_OPENROAD) flow/hje_top/$(1).tcl"
 endef
 
@@ -91,17 +90,21 @@ top-global-route: top-cts
 top-detail-route: top-global-route
 	$(call top_stage,detail_route,$(TOP_BUILD)/global_route.odb flow/common/fill.tcl)
 
-# Extraction, and where slack is missed one ECO round in a session of its own,
-# then extraction again.
+# Extraction, and where slack is missed or a pin is inside the slew headroom one ECO
+# round in a session of its own, then extraction again, and a second round where
+# the first left a pin inside the headroom.
 top-final: top-detail-route
 	@$(STAGE) --name hje_top/final --log $(TOP_BUILD)/final.log --outputs $(TOP_BUILD)/final.odb \
 	  --inputs $(TOP_BUILD)/detail_route.odb $(TOP_FUNC_SDC) $(TOP_VIEWS) flow/hje_top/final.tcl \
 	    flow/hje_top/eco.tcl flow/common/eco_attempts.sh flow/hje_top/report.tcl flow/common/extract.tcl flow/common/fill.tcl $(TOP_ROUTE_TCL) \
-	  --values "$(OPENROAD_VERSION)" "FINAL_ECO=$(TOP_FINAL_ECO)" \
+	  --values "$(OPENROAD_VERSION)" "threads=$(TOP_LAYOUT_THREADS)" "FINAL_ECO=$(TOP_FINAL_ECO)" \
 	  -- "FINAL_ECO=$(TOP_FINAL_ECO) $(TOP_OPENROAD) flow/hje_top/final.tcl && \
 	    if [ -f $(TOP_BUILD)/final_eco_needed ]; then \
 	      flow/common/eco_attempts.sh $(TOP_BUILD) '$(TOP_OPENROAD) flow/hje_top/eco.tcl' 2 && \
-	      FINAL_PASS=eco $(TOP_OPENROAD) flow/hje_top/final.tcl; fi"
+	      FINAL_PASS=eco $(TOP_OPENROAD) flow/hje_top/final.tcl; fi && \
+	    if [ -f $(TOP_BUILD)/final_eco_needed ]; then \
+	      ECO_ROUND=2 flow/common/eco_attempts.sh $(TOP_BUILD) '$(TOP_OPENROAD) flow/hje_top/eco.tcl' 2 && \
+	      FINAL_PASS=second $(TOP_OPENROAD) flow/hje_top/final.tcl; fi"
 
 # The slice's own stream replaces its abstract.
 top-gds: top-final slice-gds
@@ -122,7 +125,7 @@ top-views: top-final
 	  --outputs $(TOP_VIEW_DIR)/hje_top.lef $(TOP_CORNERS:%=$(TOP_VIEW_DIR)/hje_top_%.lib) \
 	  --inputs $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(TOP_FUNC_SDC) \
 	    $(TOP_CORNERS:%=$(dir $(SLICE_LIB))hje_slice_%.lib) flow/hje_top/views.tcl $(COMMON_TCL) \
-	  --values "$(OPENROAD_VERSION)" \
+	  --values "$(OPENROAD_VERSION)" "threads=$(TOP_LAYOUT_THREADS)" \
 	  -- "mkdir -p $(TOP_VIEW_DIR) && VIEW_DIR=$(TOP_VIEW_DIR) $(TOP_OPENROAD) flow/hje_top/views.tcl \
 	    $(foreach corner,$(TOP_CORNERS),&& CORNER=$(corner) VIEW_DIR=$(TOP_VIEW_DIR) \
 	      $(TOP_OPENROAD) flow/hje_top/views.tcl)"

@@ -13,7 +13,7 @@ ECO_SLICE_LIB := $(ECO_SLICE_ABSTRACT)/hje_slice_slow.lib
 ECO_TOP_VIEWS := $(ECO_SLICE_LEF) $(ECO_SLICE_LIB) $(ECO_SLICE_ABSTRACT)/hje_slice_fast.lib \
   $(ECO_SLICE_ABSTRACT)/hje_slice_fast_early.lib
 ECO_TOP_OPENROAD = TOP_BUILD=$(ECO_TOP_BUILD) TOP_FUNC_SDC=$(TOP_FUNC_SDC) SLICE_LEF=$(ECO_SLICE_LEF) \
-  SLICE_LIB=$(ECO_SLICE_LIB) FLOW_HOME=$(FLOW_HOME) openroad -no_init -threads $(TOP_THREADS) -exit
+  SLICE_LIB=$(ECO_SLICE_LIB) FLOW_HOME=$(FLOW_HOME) openroad -no_init -threads $(ECO_TOP_LAYOUT_THREADS) -exit
 
 .PHONY: eco-top-synth eco-top-synth-faults eco-top-final eco-top-gds eco-top-views eco-top
 
@@ -47,7 +47,7 @@ eco-top-final: top-final eco-slice-abstract
 	  --inputs $(TOP_BUILD)/final.odb $(TOP_BUILD)/detail_route_drc.rpt $(TOP_FUNC_SDC) $(ECO_TOP_VIEWS) \
 	    flow/hje_top/final.tcl flow/hje_top/eco.tcl flow/common/eco_attempts.sh flow/hje_top/report.tcl \
 	    flow/common/extract.tcl flow/common/fill.tcl $(TOP_ROUTE_TCL) \
-	  --values "$(OPENROAD_VERSION)" "FINAL_ECO=$(TOP_FINAL_ECO)" \
+	  --values "$(OPENROAD_VERSION)" "threads=$(ECO_TOP_LAYOUT_THREADS)" "FINAL_ECO=$(TOP_FINAL_ECO)" \
 	  -- "mkdir -p $(ECO_TOP_BUILD) && rm -f $(ECO_TOP_BUILD)/final_eco_* && \
 	    cp $(TOP_BUILD)/final.odb $(ECO_TOP_BUILD)/detail_route.odb && \
 	    if [ -f $(TOP_BUILD)/final_eco_drc.rpt ] && [ ! -f $(TOP_BUILD)/final_eco_failed ]; then \
@@ -56,7 +56,10 @@ eco-top-final: top-final eco-slice-abstract
 	    FINAL_ECO=$(TOP_FINAL_ECO) $(ECO_TOP_OPENROAD) flow/hje_top/final.tcl && \
 	    if [ -f $(ECO_TOP_BUILD)/final_eco_needed ]; then \
 	      flow/common/eco_attempts.sh $(ECO_TOP_BUILD) '$(ECO_TOP_OPENROAD) flow/hje_top/eco.tcl' 2 && \
-	      FINAL_PASS=eco $(ECO_TOP_OPENROAD) flow/hje_top/final.tcl; fi"
+	      FINAL_PASS=eco $(ECO_TOP_OPENROAD) flow/hje_top/final.tcl; fi && \
+	    if [ -f $(ECO_TOP_BUILD)/final_eco_needed ]; then \
+	      ECO_ROUND=2 flow/common/eco_attempts.sh $(ECO_TOP_BUILD) '$(ECO_TOP_OPENROAD) flow/hje_top/eco.tcl' 2 && \
+	      FINAL_PASS=second $(ECO_TOP_OPENROAD) flow/hje_top/final.tcl; fi"
 
 eco-top-gds: eco-top-final eco-slice-gds
 	@$(STAGE) --name hje_top_eco/gds --log $(ECO_TOP_BUILD)/gds.log --outputs $(ECO_TOP_BUILD)/final.gds \
@@ -72,7 +75,7 @@ eco-top-views: eco-top-final
 	  --outputs $(ECO_TOP_BUILD)/views/hje_top.lef $(TOP_CORNERS:%=$(ECO_TOP_BUILD)/views/hje_top_%.lib) \
 	  --inputs $(ECO_TOP_BUILD)/final.odb $(ECO_TOP_BUILD)/final.spef $(TOP_FUNC_SDC) \
 	    $(TOP_CORNERS:%=$(ECO_SLICE_ABSTRACT)/hje_slice_%.lib) flow/hje_top/views.tcl $(COMMON_TCL) \
-	  --values "$(OPENROAD_VERSION)" \
+	  --values "$(OPENROAD_VERSION)" "threads=$(ECO_TOP_LAYOUT_THREADS)" \
 	  -- "mkdir -p $(ECO_TOP_BUILD)/views && VIEW_DIR=$(ECO_TOP_BUILD)/views $(ECO_TOP_OPENROAD) flow/hje_top/views.tcl \
 	    $(foreach corner,$(TOP_CORNERS),&& CORNER=$(corner) VIEW_DIR=$(ECO_TOP_BUILD)/views \
 	      $(ECO_TOP_OPENROAD) flow/hje_top/views.tcl)"
@@ -82,12 +85,13 @@ eco-top: eco-top-synth eco-top-gds eco-top-views
 # Hand-off views of both levels after the ECO, beside those of make views
 .PHONY: views-eco
 views-eco: eco-slice eco-top
+	$(MAKE) --no-print-directory views-sdc-eco
 	$(VIEWS) --level hje_slice_eco gds=$(ECO_BUILD)/final.gds lef=$(ECO_SLICE_LEF) \
 	  $(foreach corner,$(SLICE_CORNERS),lib_$(corner)=$(ECO_SLICE_ABSTRACT)/hje_slice_$(corner).lib) \
 	  lib_fast_early=$(ECO_SLICE_ABSTRACT)/hje_slice_fast_early.lib \
 	  netlist=$(ECO_BUILD)/final.v netlist_pg=$(ECO_BUILD)/final_power.v spef=$(ECO_BUILD)/final.spef \
-	  sdc_func=constraints/hje_slice_func.sdc sdc_shift=constraints/hje_slice_shift.sdc
+	  $(call view_sdc_views,hje_slice_eco)
 	$(VIEWS) --level hje_top_eco gds=$(ECO_TOP_BUILD)/final.gds lef=$(ECO_TOP_BUILD)/views/hje_top.lef \
 	  $(foreach corner,$(TOP_CORNERS),lib_$(corner)=$(ECO_TOP_BUILD)/views/hje_top_$(corner).lib) \
 	  netlist=$(ECO_TOP_BUILD)/final.v netlist_pg=$(ECO_TOP_BUILD)/final_power.v spef=$(ECO_TOP_BUILD)/final.spef \
-	  sdc_func=constraints/hje_top_func.sdc sdc_shift=constraints/hje_top_shift.sdc
+	  $(call view_sdc_views,hje_top_eco)

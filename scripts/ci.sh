@@ -13,6 +13,7 @@ signoff_step() {
 }
 
 step model python3 model/test_model.py
+step stage-lock scripts/stage_lock_check.sh
 step bump-sources make bump-sources-check
 step bump-sources-faults make bump-sources-check-faults
 step slice-function signoff_step signoff/hje_slice.toml build/signoff/ci_slice_function --only lock,design,bench,mutants,coverage

@@ -10,17 +10,14 @@
 # after its slice's, whose verdict its 'levels' check reads. Every step runs, and the
 # last line counts them. A step that cannot run counts as failed. The further DRC
 # draws on the ECO'd layouts are make drc-seeds (scripts/drc_seeds.sh), after this.
+# The layout stages run at the Makefile's own thread counts, 12 for the top's and 4
+# for its ECO stage, which the shares below leave room for.
 set -u
-threads=${THREADS:-8}
-top_threads=${TOP_THREADS:-$threads}
-slice_threads=${SLICE_SIGNOFF_THREADS:-4}
-eco_threads=${ECO_THREADS:-4}
-eco_top_threads=${ECO_TOP_THREADS:-4}
+top_threads=12
+eco_top_threads=4
+slice_threads=${SLICE_SIGNOFF_THREADS:-3}
 cores=${CORES:-$(nproc)}
 check_threads=${CHECK_THREADS:-4}
-if [ "$check_threads" -gt "$top_threads" ]; then
-  check_threads=$top_threads
-fi
 source "$(dirname "$0")/steps.sh"
 
 # at least one thread
@@ -66,23 +63,26 @@ signoff_run() {
 
 # before the ECO
 #
-# The slice's ECO, its frozen list check and the ECO'd slice's sign-off follow one
-# another beside the top's build.
+# The slice's sign-off and its ECO beside the top's build
 slice_signoff() { signoff_run hje_slice "$slice_threads"; }
-eco_slice() { make eco-slice THREADS="$eco_threads"; }
+eco_slice() { make eco-slice; }
 eco_frozen() { make eco-frozen-check; }
 slice_eco_signoff() { signoff_run hje_slice_eco "$slice_threads"; }
-step slice-views make slice-gds slice-abstract THREADS="$threads"
+step slice-views make slice-gds slice-abstract
 background slice-signoff slice_signoff
-background eco-slice eco_slice eco-frozen eco_frozen slice-eco-signoff slice_eco_signoff
-step top-views make top-gds THREADS="$top_threads"
+background eco-slice eco_slice
+step top-views make top-gds
 join slice-signoff
 
-# The top's sign-off beside its ECO stage and the own checks that read no sign-off
-# run. The ECO'd slice's sign-off may still be running.
+# The top's ECO stage starts only once the slice's ECO has ended, since it depends on
+# the ECO'd slice's views and would otherwise start the slice's ECO a second time.
+# The top's sign-off, the ECO'd slice's frozen list check and sign-off, and the own
+# checks that read no sign-off run go beside it.
+join eco-slice
 top_signoff() { signoff_run hje_top "$(share $(( cores - eco_top_threads - slice_threads )))"; }
 background top-signoff top_signoff
-step eco-top make eco-top THREADS="$eco_top_threads"
+background eco-frozen eco_frozen slice-eco-signoff slice_eco_signoff
+step eco-top make eco-top
 eco_layouts=(SLICE_NETLIST=build/hje_slice_eco/final.v TOP_NETLIST=build/hje_top_eco/final.v
   SLICE_DB=build/hje_slice_eco/final.odb TOP_DB=build/hje_top_eco/final.odb
   SLICE_SIGNOFF=build/signoff/hje_slice_eco TOP_SIGNOFF=build/signoff/hje_top_eco IR_SUM_ARGS=--eco)
@@ -96,7 +96,7 @@ step four-state-eco make four-state-check "${eco_layouts[@]}" SIMCHECK_BUILD=bui
 step top-outline-eco make top-outline-check OUTLINE_DB=build/hje_top_eco/final.odb
 join top-signoff
 step layout make layout-checks
-join eco-slice eco-frozen slice-eco-signoff
+join eco-frozen slice-eco-signoff
 
 # The ECO'd top's sign-off beside flat timing before the ECO
 top_eco_signoff() { signoff_run hje_top_eco "$(share $(( cores - check_threads )))"; }
@@ -110,5 +110,7 @@ step flat-timing-eco make flat-timing-check "${eco_layouts[@]}" FLAT_OUT=build/f
 # hand-off views of all four layouts
 step views make views THREADS="$top_threads" VIEWS_RUN="make signoff"
 step views-eco make views-eco THREADS="$top_threads" VIEWS_RUN="make signoff"
+step views-sdc make views-sdc-check THREADS="$top_threads"
+step views-sdc-faults make views-sdc-check-faults
 
 finish

@@ -2,11 +2,14 @@
 """Run one flow stage only when the content of its inputs has changed."""
 
 import argparse
+import fcntl
 import hashlib
 import os
 import subprocess
 import sys
 import time
+
+LOCK_WAIT = float(os.environ.get("STAGE_LOCK_WAIT", "120"))
 
 
 def add_path(digest, path):
@@ -42,6 +45,22 @@ def main():
     for value in args.values:
         digest.update(b"value\0" + value.encode() + b"\0")
     stamp = args.outputs[0] + ".sha256"
+
+    # Two makes on one build folder (a sequence's background job and a target that
+    # depends on the same stage) must never run a stage at once, so the second one
+    # stops here. Another make that only reads the digest holds the lock for
+    # seconds, so we wait a little before giving up. The lock goes with the process.
+    os.makedirs(os.path.dirname(os.path.abspath(args.outputs[0])), exist_ok=True)
+    lock = open(args.outputs[0] + ".lock", "w")
+    deadline = time.time() + LOCK_WAIT
+    while True:
+        try:
+            fcntl.flock(lock, fcntl.LOCK_EX | fcntl.LOCK_NB)
+            break
+        except BlockingIOError:
+            if time.time() > deadline:
+                sys.exit(f"{args.name}: another process is running this stage ({args.outputs[0]}.lock)")
+            time.sleep(0.5)
 
     if all(os.path.exists(path) for path in args.outputs) and os.path.exists(stamp):
         with open(stamp) as handle:

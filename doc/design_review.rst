@@ -168,3 +168,94 @@ planned needs a clock tree or routing and has not been made.
      - minor
      - Hold delay cells are allowed between a pin and its register.
      - Sign-off hold at FF on the port paths (planned)
+
+Hand-off review of release 1.0
+------------------------------
+
+Release 1.0 (run release-5) was read as chip integration reads a hand-off:
+constraints, views, integration notes and run records, with no flow run. Each
+finding below has its fix at the cause and the run that shows it. The
+development runs are recorded together (runs base-5, slice-slew-1,
+top-drivers-1, top-round-2, slice-eco-2 and slice-eco-3). Release 1.1, one ``make signoff``
+in a clean clone, is the run that closes them and has not been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The hand-off SDCs source sign-off's ``sdc.tcl`` by its machine path,
+       call ``at_mean_arrival`` on the loaded database and, in the slice's,
+       read a Tcl global. At chip level, where both levels are Liberty
+       cells, nobody can evaluate the port budgets.
+     - serious
+     - ``make views`` writes one SDC a level, mode and corner from the final
+       database (``scripts/view_sdc.tcl``), with the reference arrival as a
+       number and its source in the header, and hands these off.
+     - ``make views-sdc-check``, a bare ``sta`` on the views against the
+       flow's SDC on the database: run views-sdc-1, 24 of 24 sessions on the
+       four development levels within 0.001 ps, and its fault, a dropped input
+       delay, caught at both levels; release 1.1 (planned)
+   * - H2
+     - The slew was closed without a margin that the flow holds: 9.6% inside
+       the limit at the top after its round (3.8% over in run top-slew-1)
+       and 6.8% in the slice, whose final stage had no slew trigger. The long
+       result-path nets on the spine were driven by x1 and x2 cells.
+     - serious
+     - Every top net longer than 60 µm from a weak driver gets an x4 driver
+       or a BUFx4f at placement. Both levels' final stages call a round below
+       14% of headroom, a second round on the first one's extraction, and stop
+       before writing views if it is still short. The slice ECO buffers new
+       loads on far or critical old drivers.
+     - Runs slice-slew-1 (sign-off reads 255.5 ps at SS), top-drivers-1
+       (248.1 ps) and slice-eco-3 (259.9 ps after the ECO, where run
+       slice-eco-2's final stage stopped at 6.0% of headroom); release 1.1 at
+       both levels before and after the ECO (planned)
+   * - H3
+     - ``clk`` and ``clk_reg`` were timed in phase at their pins, though the
+       chip makes ``clk_reg`` with a divider on a tree of its own, and no
+       record gave the crossing paths' slack.
+     - serious
+     - The interface specification states a tolerated offset of ±30 ps. The
+       functional SDC adds it as inter-clock uncertainty both ways, 60 ps for
+       setup and 40 ps for hold, and flat timing reports the crossing paths.
+     - Run top-drivers-1, flat timing at SS and FF before and after the ECO:
+       all crossing checks pass, the worst hold +11.1 ps at FF; release 1.1
+       (planned)
+   * - H4
+     - ``make signoff`` did not rebuild the release by itself. The layout's
+       thread counts came from the command line, and ``make eco-top`` could
+       start a second slice ECO on the same build folder while the first
+       ran.
+     - serious
+     - The Makefile pins the layout stages' thread counts. The sequence
+       waits for the slice's ECO before the top's, and a stage refuses to
+       start while another process runs it.
+     - ``scripts/stage_lock_check.sh`` in CI, and its failure on a stage
+       runner without the lock; release 1.1 as one uninterrupted run
+       (planned)
+   * - H5
+     - The integration notes and the plan disagreed with release 1.0: the
+       signed-off slice, scan chain lengths, the shift check on the
+       restitched chains, mean arrivals that no record holds, every input
+       registered at its pin, and the planned sizes.
+     - minor
+     - Both documents now follow release 1.0's records and the RTL as it is:
+       ``m_axis_result_tready``, ``s_axil_bready`` and ``s_axil_rready``
+       reach logic before a register, and the planned sizes are the measured
+       ones.
+     - Release 1.1, whose record both documents are to follow (planned)
+   * - H6
+     - The ECO's worst setup path, ``u_build.write_phase`` to a context's
+       clock gate enable, lost 47 ps and the record did not say why.
+     - minor
+     - Two new gates hung on the register's SDFHx1 output took its net from
+       4.2 to 10.8 fF. The ECO's apply stage now puts such new loads behind a
+       buffer beside the old driver.
+     - Runs base-5 (the reading) and slice-eco-3 (the ECO costs the slice's
+       worst setup 6.7 ps, from +85.6 to +78.9 ps)

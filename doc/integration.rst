@@ -23,11 +23,9 @@ Typical-only macro views).
    * - Run
      - Layout
      - Judged by
-   * - slice-routed-5
-     - the signed-off slice
-     - ``SIGNOFF PASS hje_slice``
    * - top-routed-5
-     - the last top built from synthesis to GDS, on slice-routed-5's views
+     - the top built on the views of slice-routed-5, the slice before the new
+       clock trees
      - whole sign-off with DRC and LVS, the project's own checks
    * - top-routed-8
      - run top-routed-5's routed database through the ECO round of commit
@@ -51,7 +49,9 @@ Typical-only macro views).
    * - release-5
      - both levels before and after the ECO from a clean checkout by one
        ``make signoff`` (commit ``153a7f1``; the record says how it was
-       restarted once after the slice)
+       restarted once after the slice). Its slice is the signed-off slice of
+       release 1.0, with a final DEF that is release-4's line for line and the
+       same figures. The ECO'd slice's DEF is also release-4's.
      - ``SIGNOFF PASS hje_slice`` and ``hje_slice_eco``, ``SIGNOFF OPEN
        hje_top`` and ``hje_top_eco`` on their 'tool:' rows; the project's own
        checks
@@ -59,10 +59,12 @@ Typical-only macro views).
 Ports
 -----
 
-Every stream and register-port input is registered next to its pin, with only
+Every stream and register-port input except ``m_axis_result_tready``,
+``s_axil_bready`` and ``s_axil_rready`` is registered next to its pin, with only
 buffers or hold cells between, and every output comes straight from a register
 through at most the reset gate and a buffer. The chip therefore sees a register
-at each of those ports.
+at each of those ports. The three exceptions feed handshake logic straight
+from the pin (see the end of this section).
 
 .. list-table:: Port budgets in functional mode
    :header-rows: 1
@@ -105,14 +107,27 @@ so an input may change at the clock edge, and an output changes no earlier
 than the edge plus the 10 ps hold uncertainty.
 
 The budgets count from the mean clock arrival at the block's registers, not
-from the clock pin. The SDC sets them through ``at_mean_arrival`` from
-sign-off's ``sdc.tcl``, which adds a reference pin once the tree is built, so a
-tool that reads the committed SDCs needs that file. An input budget of 375 ps
+from the clock pin. The flow's SDCs set them through ``at_mean_arrival`` from
+sign-off's ``sdc.tcl``, which adds a reference pin once the tree is built. The
+views carry SDCs that stand alone instead: ``make views`` writes one for each
+mode and corner from the final database, with the arrival at that reference
+pin added in as a number and named in the file's header, and a bare ``sta``
+reads them with the views' netlist, SPEF and Liberty (see Hand-off views).
+Each file holds for its own corner only. An input budget of 375 ps
 therefore gives the chip 375 ps from the edge, as it reaches the block's
 registers, to the block's pin. An output budget of 375 ps gives the chip 375 ps
 from that edge to its capturing register, setup included.
 Inside the block the tightest input is ``m_axis_result_tready``, with
 938 − 470 − 30 = 438 ps from its pin to its register.
+
+Those 438 ps hold logic as well as wire, because ``m_axis_result_tready`` is
+not registered at its pin. It reaches the load of the merge's output register,
+the loads of the merge skid and the enables of their clock gates through logic.
+This is the top's worst setup path in run release-5, which gives it +28.7 ps at
+SS into the skid's spill clock gate. ``s_axil_bready`` and ``s_axil_rready``
+likewise end a write or read response through the register port's handshake
+logic, with 1,876 − 845 − 30 = 1,001 ps from pin to register. No run record
+gives their slack.
 
 Clocks
 ------
@@ -132,14 +147,16 @@ Clocks
 
 Both clocks carry 30 ps of setup and 10 ps of hold uncertainty. The chip's
 clock controller must make ``clk_reg`` by dividing ``clk`` by two, and must
-deliver both with their rising edges aligned at the pins. The SDC creates both
-on their ports with the default waveform, so their rising edges coincide, and
-sign-off treats them as related clocks with a fixed phase. Nothing in the block
-is asynchronous between them. A path from one domain to the other (the program
-delivery, the status and the counter reads) is timed in one core period in
-either direction. The SDC models no offset between the two pins, so any offset
-that the chip leaves comes out of those paths' slack. In scan shift both clocks
-run at 200 MHz (5,000 ps) in phase.
+deliver both with their rising edges aligned at the pins to within ±30 ps. The
+SDC creates both on their ports with the default waveform, so their rising
+edges coincide, and sign-off treats them as related clocks with a fixed phase.
+Nothing in the block is asynchronous between them. A path from one domain to
+the other (the program delivery, the status and the counter reads) is timed in
+one core period in either direction. The functional SDC adds the ±30 ps offset
+to those paths as inter-clock uncertainty in both directions, on top of the
+30/10 ps, so they are timed with 60 ps for setup and 40 ps for hold. An offset
+beyond 30 ps at the pins is not covered. In scan shift both clocks run at
+200 MHz (5,000 ps) in phase.
 
 ``clk`` runs from its pin up the spine to a root at the middle of the spine, in
 the channel between the slice rows (x 149.85, y 215.32 µm). ``clk_reg`` has its
@@ -148,8 +165,7 @@ arrival to that of the spine's ``clk`` registers. Sign-off read the clock
 latency at SS as 553.0 ps and the skew as 82.3 ps (run release-5). The
 chip's tree should take the block as a sink with about that insertion delay,
 so that the chip's registers facing the ports are balanced to the block's mean
-arrival. The mean arrival of the port registers at FF is about 320 ps for
-``clk`` and 333.4 ps for ``clk_reg`` (the same run).
+arrival. No run record gives the mean arrival at FF for either clock.
 
 Resets
 ------
@@ -194,11 +210,12 @@ Die and pins
 ------------
 
 The die is 299.700 x 430.650 µm (129,066 µm²). Two slice columns stand either
-side of a 35.0 µm spine, and a 9.6 µm channel separates the lower and upper
-slices (run top-routed-5). The floorplan stage puts the lower-left corners of
-``u_slice0`` (south-west) and ``u_slice1`` (north-west) at (1.000, 1.000) and
-(1.000, 220.120) µm, placed MY, and those of ``u_slice2`` and ``u_slice3`` at
-(167.328, 1.000) and (167.328, 220.120) µm, placed R0. Every notch is then at
+side of a 35.0 µm spine, and the lower and upper slices are separated by a
+9.6 µm channel, which the layout check reads in run release-5. The floorplan
+stage puts the lower-left corners of ``u_slice0`` (south-west) and
+``u_slice1`` (north-west) at (1.000, 1.000) and (1.000, 220.120) µm, placed
+MY, and those of ``u_slice2`` and ``u_slice3`` at (167.328, 1.000) and
+(167.328, 220.120) µm, placed R0. Every notch is then at
 its slice's north corner beside the spine, for example x 167.328 to 226.080 µm
 and y 117.640 to 210.520 µm for ``u_slice2``.
 
@@ -299,7 +316,7 @@ budget between the levels (the plan, IR drop).
      - 0.36%
      - 2.72%
 
-The drops are from the sign-off runs of release run 5, and the sums from its
+The drops are from the sign-off runs of run release-5, and the sums from its
 ``make ir-sum-check``. Sign-off's power for the top is 339.0 mW at the typical
 corner on the ``workload`` bench run, with each slice counted at its own
 54.0 mW (the same run). Both the power and the drops are estimates,
@@ -319,28 +336,34 @@ must be 0 in functional mode.
    * - Chain
      - Clock
      - Contents
-     - Flops
    * - 0 and 1
      - ``clk``
      - a spine segment and three slice chains each
-     - 4,909 each
    * - 2 to 6
      - ``clk``
      - a spine segment and two slice chains each
-     - 3,607 to 3,609
    * - 7
      - ``clk_reg``
      - the ``clk_reg`` registers alone
-     - 237
 
-The lengths are from ``make scan-shift-check`` on the final netlists of run
-top-routed-3, and run top-routed-5 gives the same range. Each slice has four
-chains of 1,300 or 1,301 flops (run top-routed-4, on slice-routed-5's
-netlist). A ``DLLx1`` lockup latch on ``clk`` sits on the spine side of each
-slice scan pin that a chain enters or leaves, 32 in all, and holds the bit for
-half a cycle. The chains are stitched through the flops' ``QN`` outputs, so a
-chain may invert, and the shift check reads each chain's length and polarity
-from the netlist.
+A ``DLLx1`` lockup latch on ``clk`` sits on the spine side of each slice scan
+pin that a chain enters or leaves, 32 in all, and holds the bit for half a
+cycle. The chains are stitched through the flops' ``QN`` outputs, so a chain
+may invert. Both levels stitch their chains again after the clock tree, leaf
+by leaf, and run release-3 was the first ``make signoff`` to do so.
+
+``make scan-shift-check`` traces each chain's length and polarity in the final
+netlists and simulates a shift through every chain. It passed on the restitched
+chains in runs release-3, release-4 and release-5, and on the ECO'd netlists in
+runs release-4 and release-5. In run release-5 each slice's four chains hold
+1,301, 1,301, 1,301 and 1,300 flops (1,304 in the ECO'd slice's first chain,
+with the three new registers), and the top's eight chains hold up to 4,912
+flops with 32 lockup latches. That record gives neither the length of each top
+chain nor any chain's polarity, and no run record gives the polarities. The
+last record with the length of every top chain is run top-routed-3's, from
+before the restitch (4,909 for chains 0 and 1, 3,607 to 3,609 for chains 2 to 6
+and 237 for chain 7). A test program must therefore take each chain's length
+and polarity from the shift check on the delivered netlists, which prints both.
 
 The shift SDC runs both clocks at 5,000 ps in phase with both test inputs at 1.
 The tester gives every port a quarter of the period, 1,250 ps of input or
@@ -348,10 +371,6 @@ output delay against the clock of its interface, with minimum delays of 0. It
 holds both resets inactive through the shift, so each is bounded by the
 3,750 ps left and has no removal check. No mode times a capture cycle with
 ``scan_mode`` high, because the functional SDC holds both test inputs at 0.
-
-Both levels now stitch their chains again after the clock tree, leaf by leaf.
-Run top-cts-9 took the top that far on slice-routed-6's views, and no run
-record gives a shift check on a netlist with those chains.
 
 Hand-off views and corners
 --------------------------
@@ -379,9 +398,10 @@ committed.
    * - parasitics
      - ``final.spef``
      - the same
-   * - SDC for each mode
-     - ``hje_slice_func.sdc``, ``hje_slice_shift.sdc``
-     - ``hje_top_func.sdc``, ``hje_top_shift.sdc``
+   * - SDC for each mode and corner
+     - ``hje_slice_func_slow.sdc`` and the same for ``shift`` and for
+       ``fast`` and ``typical``
+     - ``hje_top_func_slow.sdc`` and the same
    * - abstract
      - ``hje_slice.lef``
      - ``hje_top.lef``
@@ -392,7 +412,12 @@ committed.
 
 Each Liberty view is written in a session with its corner alone loaded, because
 with several corners loaded the fast view took the slow corner's clock-to-output
-delays. The top's views are written from the SDC without its driving cells,
+delays. The SDCs are written by ``scripts/view_sdc.tcl`` in the same way, one
+session a mode and corner, and ``make views-sdc-check`` reads each in a bare
+``sta`` with the views alone and compares every port's worst setup and hold
+slack with the flow's SDC on the final database. They must agree within 1 ps.
+``make views-sdc-check-faults`` drops one port group's input delays from a
+shipped SDC and passes only if the check then fails. The top's views are written from the SDC without its driving cells,
 which would otherwise count into every arc.
 
 Setup and hold are timed at the slow corner, the kit's SS library at 0.63 V
@@ -442,13 +467,15 @@ file names. The ECO must close in all four placed contexts and in flat timing.
 ``make eco-slice`` applies it to the routed slice, and ``make eco-top`` gives
 the top the ECO'd slice views and stream. In run release-5 the ECO adds 396
 cells and removes 24, none moved (1.71% of the slice's 24,559), and the slice
-signs off after it (``SIGNOFF PASS hje_slice_eco``). The directory address path
-keeps +380.8 ps of setup at SS before the ECO alone, and +107.3 ps after it
-alone, +112.7 ps in each of the four placed contexts (flat timing). The top's final stage on the ECO'd views ran one
-round for a net's slew (setup +31.6 ps, hold +10.2 ps after it), and the ECO'd
-top's sign-off is open only on its 'tool:' rows (setup +28.6 ps, hold
-+10.1 ps). The ECO brings its own
-set of views for both levels (Hand-off views and corners).
+signs off after it (``SIGNOFF PASS hje_slice_eco``). In flat timing the
+directory address path keeps +380.8 ps of setup at SS before the ECO and
++112.7 ps after it, in each of the four placed contexts. The slice alone reads
++380.8 ps before and +107.3 ps after (run release-4, whose two slice DEFs
+release-5's match line for line). The top's final stage on the ECO'd views ran
+one round for a net's slew (setup +31.6 ps, hold +10.2 ps after it), and the
+ECO'd top's sign-off is open only on its 'tool:' rows (setup +28.6 ps, hold
++10.1 ps). The ECO brings its own set of views for both levels (Hand-off views
+and corners).
 
 Typical-only macro views
 ------------------------
@@ -482,6 +509,7 @@ Open items
 - The top's worst slew is 289.2 ps at SS against 320 ps (run release-5), and
   its final stage reads 9.6% of headroom, so a change that lengthens a spine
   wire can take a pin over.
+- The top's mean clock arrival at FF is in no run record.
 - DRC ran on the deck's sampled windows (264 of the top's 1,320, 59 of the
   slice's 294), and on two further draws of each ECO'd layout, which pass
   (run release-5); the other windows have not been checked.

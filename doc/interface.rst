@@ -159,6 +159,7 @@ Top-level ports
      - 1
      -
      - register clock, 533 MHz, ``clk`` divided by two with rising edges aligned
+       to within ±30 ps of ``clk``'s at the pins
    * - ``rst_n``
      - in
      - 1
@@ -246,6 +247,13 @@ Top-level ports
      - scan chains (stitched by the flow; in the RTL ``scan_out`` is 0)
 
 ``scan_en`` and ``scan_mode`` are 0 in functional mode.
+
+Every stream and register-port input is captured by a register next to its
+pin, except ``m_axis_result_tready``, ``s_axil_bready`` and ``s_axil_rready``.
+These go through handshake logic first. ``m_axis_result_tready`` reaches the
+load of the result port's output register, the loads of the skid buffer ahead
+of it and the enables of their clock gates, and is the tightest input of the
+block. Its budget and slack are in the integration notes, Ports.
 
 Streams
 ~~~~~~~

@@ -23,15 +23,20 @@ The design has two levels. The slice is hardened once and placed four times.
      - 1
      - the spine: ingress, fold, dispatch, result FIFOs, merge, register file,
        program delivery, reset synchronizers
-     - 14,000
+     - 21,300 at synthesis
    * - slice
      - ``hje_slice``
      - ``u_slice0`` to ``u_slice3``
      - command queue, build unit, bucket index, probe contexts, chain walker,
        compare pipeline, predicate slots, result emit, slice configuration
-     - 24,000 each
+     - 17,200 each at synthesis
 
-Four slices and the spine make the planned 110,000 cells. ``u_slice0``
+The statement of work estimated 24,000 cells a slice and 14,000 at the top,
+about 110,000 in all. The design measures 17,226 cells a slice and 21,346 at
+the top at synthesis (runs contexts and top-place-2), and a slice has 20,919
+cells at global route (run release-5). Those sizes were estimates, so the plan
+takes the measured ones, and no function is cut or padded to meet them.
+``u_slice0``
 (south-west) and ``u_slice1`` (north-west) are placed MY, and ``u_slice2``
 (south-east) and ``u_slice3`` (north-east) are placed R0. The fold numbers the
 slices in the same order.
@@ -149,8 +154,10 @@ the same word meet on one edge.
 
 The merge reads the four FIFOs round robin, one result per cycle. Once all four
 heads hold end tags it removes them and sends the end-of-batch transfer. The
-output stage holds two entries, so that ``m_axis_result_tready`` can be
-registered at its pin and the outputs still come straight from a register.
+output stage holds two entries, so that the outputs come straight from a
+register. ``m_axis_result_tready`` is not registered at its pin. It reaches the
+output register's load and the merge skid's clock gate enable through logic,
+inside its 438 ps (see Timing).
 
 Register file and program delivery
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -686,9 +693,11 @@ Timing is closed at SS, 0.63 V, 100 °C for setup and at SS and FF for hold, wit
 
 Minimum delays are 0. Each input is registered next to its pin, with only
 buffers or hold delay cells between, and each output comes straight from a
-register through at most the reset gate and a buffer. The tightest input path
-is the result ``tready``, which has 938 − 470 − 30 = 438 ps for the wire to its
-register.
+register through at most the reset gate and a buffer. Three inputs are the
+exception. The result ``tready`` reaches the output register's load and the
+merge skid's clock gate enable through logic, inside 938 − 470 − 30 = 438 ps
+from its pin, and ``s_axil_bready`` and ``s_axil_rready`` reach the register
+port's handshake logic inside 1,876 − 845 − 30 = 1,001 ps.
 
 Each signal that crosses a slice edge runs from a register to a register with
 at most buffers between. We start the slice port budgets at 60% of the
@@ -920,11 +929,11 @@ rests on typical-only views, so it is an estimate.
      - Measured
      - Run
    * - slice cells at synthesis
-     - 24,000
+     - 17,200 (24,000 in the statement of work)
      - 17,226
      - contexts
    * - top cells at synthesis
-     - 14,000
+     - 21,300 (14,000 in the statement of work)
      - 21,346
      - top-place-2
    * - ``NUM_CONTEXTS``

@@ -317,3 +317,66 @@ timing rests on typical-only views, so every slack here is an estimate.
      - 0
      - 0
      - 3,694
+   * - `base-5 <2026-12-27-handoff-dev.rst>`_
+     - hje_slice
+     - release run 5's slice and ECO rebuilt at its thread counts from commit 0561937: the same first final pass and apply report; the ECO's write_phase path read at +86.1 ps before and +39.1 ps after (two new loads on its SDFHx1 output)
+     - +60.9
+     - 0
+     - +6.1 ps
+     - 0
+     - 0
+     - 
+   * - `slice-slew-1 <2026-12-27-handoff-dev.rst>`_
+     - hje_slice
+     - the final stage with the 14% slew headroom on base-5's routed slice: one round, worst slew 6.8% to 20.2% inside (sign-off 255.5 ps at SS, partial run)
+     - +85.6
+     - 0
+     - +10.0 ps
+     - 0
+     - 0
+     - 
+   * - `top-drivers-1 <2026-12-27-handoff-dev.rst>`_
+     - hje_top
+     - synthesis to views with planned drivers (866 nets) and the clk/clk_reg offset, on slice-slew-1's views: worst slew 248.1 ps at SS at sign-off (partial run), flat timing and the view SDC check pass
+     - +17.9
+     - 0
+     - +9.5 ps
+     - 0
+     - 3 rule-spacing markers, routing check passes
+     - 
+   * - `top-round-2 <2026-12-27-handoff-dev.rst>`_
+     - hje_top
+     - a second ECO round on a copy of top-drivers-1's final database, from its markers: one rule-spacing marker left, slew headroom 22.5% (flow)
+     - +38.7 (flow)
+     - 0
+     - +9.0 ps (flow)
+     - 0
+     - 1 rule-spacing marker
+     - 
+   * - `slice-eco-2 <2026-12-27-handoff-dev.rst>`_
+     - hje_slice
+     - the ECO on slice-slew-1's slice with two old drivers' new loads buffered: the final stage stopped at 6.0% of slew headroom
+     - +74.7 (flow)
+     - 0
+     - +9.6 ps (flow)
+     - 0
+     - 0
+     - 
+   * - `slice-eco-3 <2026-12-27-handoff-dev.rst>`_
+     - hje_slice
+     - the ECO with 49 old drivers' new loads buffered: 445 added, 24 removed, 1.91%; worst slew 259.9 ps at SS, frozen passes (partial sign-off run)
+     - +78.9
+     - 0
+     - +9.5 ps
+     - 0
+     - 0
+     - 
+   * - `top-drivers-1, ECO <2026-12-27-handoff-dev.rst>`_
+     - hje_top
+     - make eco-top on slice-eco-3's views: no round; worst slew 248.1 ps at SS (partial sign-off run); flat timing after the ECO passes (directory address +90.5 ps in every slice)
+     - +17.9
+     - 0
+     - +9.5 ps
+     - 0
+     - 3 rule-spacing markers
+     - 

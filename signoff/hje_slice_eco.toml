@@ -77,9 +77,9 @@ reason = "the flow swaps in scan flops and stitches the chains after placement, 
 [power]
 workload = "test=chain_step"
 
-# ECO size: cells added, removed and moved, at most 3% of the 24,559 standard cells
+# ECO size: cells added, removed and moved, at most 3% of the 24,583 standard cells
 # (taps included, fill not) of the routed pre-ECO slice
 [[goal]]
 figure = "eco_changed_pct"
-value = "(cells_added + cells_removed + cells_moved) * 100.0 / 24559"
+value = "(cells_added + cells_removed + cells_moved) * 100.0 / 24583"
 max = 3

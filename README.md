@@ -16,9 +16,31 @@ keeps each slice's result FIFO in the slice's notch, 52 macros in all.
 
 ![Routed top level, slices as their abstracts](runs/hje_top_release_5.png)
 
+## Release 1.1, in preparation
+
+Release 1.1 changes the flow, the constraints and the hand-off, not the RTL.
+It has not been run yet: it is to be one uninterrupted plain `make signoff`
+on one commit in a clean clone with the locked limits beside it. Until then
+release 1.0 below is the signed-off state. The changes, each tried on
+development layouts (run record "Development runs towards release 1.1" in `runs/`):
+
+| Change | Release 1.0 | Development run |
+|---|---|---|
+| worst data slew at SS, slice (limit 320 ps) | 298.2 ps | 255.5 ps (slice-slew-1) |
+| worst data slew at SS, top | 289.2 ps | 248.1 ps (top-drivers-1) |
+| top nets over 60 µm from an x1 or x2 driver, given an x4 driver or a buffer at placement | none | 866 |
+| tolerated offset between `clk` and `clk_reg` at the pins | none modeled | ±30 ps, as inter-clock uncertainty; crossings +11.1 ps hold at FF and +53.0 ps setup at SS at worst, flat |
+| hand-off SDCs | the flow's, needing sign-off's `sdc.tcl` | numeric, one a level, mode and corner; a bare `sta` gives the flow's port slacks within 0.001 ps |
+| ECO loads on old drivers | straight on the driver (write_phase path lost 47 ps) | behind a buffer where slack or distance calls for it (49 drivers, slice-eco-3) |
+| layout thread counts | from the command line | pinned in the Makefile |
+
+After the ECO (run slice-eco-3) the slice reads 259.9 ps of slew at sign-off,
+setup +78.9 ps (the ECO now costs 6.7 ps of it, 21.8 ps in release 1.0) and
+1.91% of its cells changed.
+
 ## Release 1.0
 
-Release 1.0 is run release-5 (record `runs/2026-12-27-release-5.rst`): `make
+Release 1.0 is run release-5 (its record is in `runs/`): `make
 signoff` in a clean clone and a build folder of its own, which built both
 levels to GDS before and after the ECO, signed off all four configurations
 with `--record` (`runs/signoff.csv`), ran the project's own checks on both
@@ -122,7 +144,7 @@ The test command, which `.ci/run` calls, is
 
     make ci THREADS=8
 
-It runs the reference model's self-test, the bump feed point check with its planted fault, `signoff run --only
+It runs the reference model's self-test, the stage lock check, the bump feed point check with its planted fault, `signoff run --only
 lock,design,bench,mutants,coverage` at both levels, the clock gate check and
 its faults, `signoff run --only lock,design,bench` on the patched slice after
 `make eco-src`, the planted faults of `eco-frozen-check` and `eco-top-synth`, the slice through global
@@ -134,10 +156,12 @@ slice-floorplan-check-faults`), and the top's synthesis with `signoff run
 line counting the steps that passed and failed.
 
 The slice runs through `make slice-cts`, `slice-global-route`,
-`slice-detail-route`, `slice-final` (extraction; when slack is missed or the
-router left violations, one ECO round in a session of its own on the database
-written before extraction, and extraction again; then the hand-off netlist, DEF
-and SDC) and `slice-gds`, and `make
+`slice-detail-route`, `slice-final` (extraction; when slack is missed, the
+router left violations or a pin is within 14% of its slew limit, one ECO round
+in a session of its own on the database written before extraction, and
+extraction again, then a second round where the first left a pin inside that
+headroom or a marker; the stage stops, and writes no view, while a pin is
+still inside it; then the hand-off netlist, DEF and SDC) and `slice-gds`, and `make
 slice-abstract` writes its LEF and one Liberty view per corner, each in its own
 session. The top follows with `top-place`, `top-cts`, `top-global-route`,
 `top-detail-route`, `top-final` and `top-gds`. Each stage writes
@@ -154,17 +178,25 @@ link to a cache folder.
 `signoff run --record` on all four configurations (`hje_slice`, `hje_top`,
 `hje_slice_eco`, `hje_top_eco`), which writes each run's figures to
 `runs/signoff.csv`. Then come the project's own checks on both pairs of
-layouts, which cover what sign-off does not measure. Work that does not wait
-on the step before it runs beside it: the slice's sign-off
-(`SLICE_SIGNOFF_THREADS`, 4 by default), and beside it the slice's ECO
-(`ECO_THREADS`, 4) followed by the frozen list check and the ECO'd slice's
-sign-off, while the top is built; the
-top's sign-off while the top takes the ECO'd views (`ECO_TOP_THREADS`, 4) and
-the own checks that read no sign-off run; the ECO'd top's sign-off beside flat
-timing. A slice's sign-off ends before its top's, whose `levels` check reads
-its verdict. `THREADS` sets the slice's build, `TOP_THREADS` (`THREADS` by
-default) the top's and the views, `CHECK_THREADS` (4) the own checks, and the
-top's two sign-off runs take what `CORES` (all by default) leaves beside them. `make drc-seeds` follows: two more DRC
+layouts, which cover what sign-off does not measure. The layout stages run at
+thread counts that the Makefile pins, whatever `THREADS` says: 10 for the
+slice, 12 for the top, 3 for the slice's ECO and 4 for the top's ECO stage. The
+placer, the router and repair give another layout at another count, and the
+ECO's committed frozen list follows the layouts built at these, so a plain
+
+    make signoff
+
+rebuilds the released databases. Work that does not wait on the step before
+it runs beside it: the slice's sign-off (`SLICE_SIGNOFF_THREADS`, 3 by
+default) and the slice's ECO while the top is built; once both the top and the
+slice's ECO have ended, the top's ECO stage beside the top's sign-off, the
+ECO'd slice's frozen list check and sign-off, and the own checks that read no
+sign-off run; the ECO'd top's sign-off beside flat timing. A slice's sign-off
+ends before its top's, whose `levels` check reads its verdict. A stage that
+another make on the same build folder is running refuses to start
+(`scripts/stage_lock_check.sh`, in CI), so a second make cannot start the same
+stage twice. `CHECK_THREADS` (4) sets the own checks, and the top's two
+sign-off runs take what `CORES` (all by default) leaves beside them. `make drc-seeds` follows: two more DRC
 draws (`--seed 2` and `3`) on each ECO'd layout, the top's two beside the
 slice's. The own checks are:
 
@@ -173,17 +205,19 @@ slice's. The own checks are:
 | `scan-shift-check` | a pattern shifts through every chain of both final netlists |
 | `four-state-check` | no control output is unknown after reset, in Icarus from an all-X start |
 | `clock-gate-check` | the slice testbench's runs on the RTL, with a monitor on every clock gate that fails a pulse while its enable and `scan_en` are low |
-| `flat-timing-check` | both netlists and parasitics timed flat in sta, SS and FF, func and shift, with the setup path into each slice's directory address |
+| `flat-timing-check` | both netlists and parasitics timed flat in sta, SS and FF, func and shift, with the setup path into each slice's directory address and the worst setup and hold path each way between `clk` and `clk_reg` |
 | `slvt-check`, `utilization-check`, `channel-check`, `pin-side-check`, `ir-sum-check` | SLVT share, L utilization, channels between slices, pin sides and the two levels' IR drops summed |
 | `top-outline-check` | no top instance over a slice's L body |
 | `bump-sources-check` | the top's bump feed points in its sign-off configuration match `scripts/bump_sources.py` (also in CI) |
 | `eco-frozen-check` | the ECO sign-off's frozen `except` names and goal cell count match the ECO's apply report (`make eco-frozen-write` writes them) |
 | `eco-top-synth` | stops when an ECO patch changes RTL that the top's synthesis reads, since the top after the ECO keeps its netlist |
+| `views-sdc-check` | each hand-off SDC, read in a bare `sta` with the views alone, gives every port the slack that the flow's SDC gives it on the final database, within 1 ps, at every level, mode and corner |
 
 Each has a `-faults` target that plants bad inputs and passes only if the check
 fails on each. `make signoff` ends with `make views` and `make views-eco`,
 which collect each level's GDS, abstract LEF, Liberty per corner (the slice's early fast view too),
-netlist, SPEF and SDC per mode in `build/views/LEVEL/` (`hje_slice`,
+netlist, SPEF and a standalone SDC per mode and corner (numeric budgets,
+written by `scripts/view_sdc.tcl` from the final database) in `build/views/LEVEL/` (`hje_slice`,
 `hje_top`, `hje_slice_eco`, `hje_top_eco`) with a manifest of the
 commit, the run and each file's SHA-256. The kit's extraction rules have one
 corner, so one SPEF serves both timing corners.
@@ -231,7 +265,7 @@ stops if a patch changes RTL that the top reads), runs the top's final stage on
 a copy of its final database with the ECO'd slice views, and writes its GDS and
 views.
 
-In run release-5 (record `runs/2026-12-27-release-5.rst`), whose ECO'd slice
+In run release-5, whose ECO'd slice
 is identical to release run 4's:
 
 | Figure | Before the ECO | After the ECO |
@@ -262,14 +296,24 @@ is identical to release run 4's:
 
 ## Open points
 
-- The top's slew margin is thin after its ECO round: the final stage reads
-  the worst slew 9.6% inside the limit (289.2 ps against 320 ps at sign-off),
-  just under the tenth at which it calls a round, so the ECO'd top's final
-  stage ran a round for one net. The round reroutes the nets it touches after
-  its repair has judged them. On release run 4's top (run top-slew-1) one such
-  net grew from 19.5 to 22.5 fF of wire and ended 3.8% over the limit; a
-  repair read again on the round's own extraction mends it (a trial on that
-  database, flow report only). The final stage does not yet do that.
+- Release 1.0's slew margins are thin (top 9.6% inside the limit after its
+  ECO round, slice 6.8%). The fixes for release 1.1 (planned drivers at the
+  top's placement, a 14% headroom that the final stages hold, with a second
+  round and a stop) read 20.2% in the slice and 22.5% at the top in the
+  development runs; release 1.1 has still to show them from one `make
+  signoff`.
+- The flow's final stages load the slow and fast corners in one session, and
+  with both loaded `at_mean_arrival` picks another reference register for the
+  port budgets than sign-off's one-corner sessions (3.8 to 7 ps apart on the
+  slice). On run top-drivers-1 sign-off read the top's worst setup path,
+  `m_axis_result_tready` into the merge skid's clock gate, at +17.9 ps where
+  the flow and a one-corner session with the flow's SDC read +38.7 ps; the rest
+  of that gap has not been read.
+- The router holds a clock root net to its non-default rule's double spacing,
+  and left such markers next to supply vias on run top-drivers-1, which a
+  second round did not clear. Sign-off's routing check, which holds those nets
+  to the LEF's spacing, passed; the final stage counts them apart and calls no
+  round for them.
 - The slice's Liberty views hold one arc per output, from its latest path. For
   hold at FF the slice also writes an early view, with each output's earliest
   clock-to-output, which the top's flow reads as the fast corner's min library

@@ -428,9 +428,10 @@ serves both timing corners.
 The slice's timing views come from OpenSTA's ``write_timing_model``, with one
 arc per output from its latest path. The early view moves each clock-to-output
 arc to the output's earliest arrival, and both the top's flow and sign-off read
-it for hold at FF. On run top-routed-5 the early view read hold at the 1,068
-registers that capture slice outputs from 5.7 ps worse to 0.4 ps better than
-flat timing. Flat timing of both netlists with their SPEF (``make
+it for hold at FF. ``make early-view-check`` compares the two at every top
+register that captures a slice output. On run top-drivers-1 (run
+early-view-1) the early view read hold at those 1,059 registers from 7.0 ps
+worse to 0.2 ps better than flat timing, 0.4 ps worse at the median. Flat timing of both netlists with their SPEF (``make
 flat-timing-check``) therefore stays the measure of the paths across a slice
 edge. On run release-5 it passes at SS and FF in both modes, with setup
 +20.4 ps at SS and hold +6.1 ps at FF (inside a slice). The slices' outputs into

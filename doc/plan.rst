@@ -730,10 +730,10 @@ with each clock-to-output arc moved to the output's earliest arrival (4 to 8 ps
 sooner), and the top reads it as the fast corner's min library. The views are
 written with the SDC's 5 fF port loads cleared, because ``write_timing_model``
 otherwise keeps clock-to-output arrivals found with that load, which the top then
-counts a second time (13 to 17 ps on ``res_data`` at FF). On run top-routed-5 with
-the views of slice-routed-5, the early view reads hold at the 1,068 registers that
-capture slice outputs from 5.7 ps worse to 0.4 ps better than flat timing, where
-the earlier views read it 9 to 28 ps better. The top's flow repairs hold at those
+counts a second time (13 to 17 ps on ``res_data`` at FF). On run top-drivers-1
+(``make early-view-check``, run early-view-1) the early view reads hold at the
+1,059 registers that capture slice outputs from 7.0 ps worse to 0.2 ps better
+than flat timing, where the earlier views read it 9 to 28 ps better. The top's flow repairs hold at those
 registers with 1 ps more hold uncertainty than the SDC's 10 ps
 (``flow/hje_top/margins.tcl``, in the flow only), and flat timing, not the
 sign-off on the views, is the measure of those paths.

@@ -320,3 +320,27 @@ Not done
 - Why sign-off reads the top's ``m_axis_result_tready`` path 20.8 ps worse than
   the flow, and the whole-chip worst setup path of flat timing (+7.9 ps at SS
   before the ECO, +6.5 ps after), which the check does not print.
+
+The early fast view against flat timing (run early-view-1)
+----------------------------------------------------------
+
+``make early-view-check`` times the top at FF in functional mode twice: with
+each slice as its fast view for max and its early fast view for min, as the
+top's flow reads it, and flat with both netlists. It compares hold at every top
+register whose worst hold path starts at a slice output. On run
+top-drivers-1's partial sign-off outputs::
+
+    endpoints: 1059 compared, 1059 on the early view, 1059 flat
+    early view less flat: -7.0 to +0.2 ps, median -0.4 ps
+    worst early view: 11.1 ps at u_fifo3.in_data_q[255]$_DFF_P_/D from u_slice3/res_data[255]
+    worst flat: 11.5 ps at u_fifo3.in_data_q[255]$_DFF_P_/D from u_slice3/u_emit.res_data[255]$_DFF_P_/QN
+    endpoints where the early view reads more than 1.0 ps better than flat: 0
+    PASS
+
+It fails where the early view reads more than the flow's 1 ps of extra hold
+uncertainty at slice outputs better than flat. ``make early-view-check-faults``
+reads the late fast view for min (caught: 1,054 endpoints beyond the margin)
+and drops the early view (caught: the session fails). The shared reading of
+both netlists moved from ``flat_timing.tcl`` into ``flat_reading.tcl``; flat
+timing's FF report on the same outputs is the same line for line, and its path
+file byte for byte.

@@ -95,3 +95,75 @@ flat-timing-dev-inputs:
 	  SLICE_LIB=$(FLAT_DEV_SLICE_LIB) \
 	  timeout 1800 openroad -no_init -threads $(THREADS) -exit scripts/flat/dev_inputs.tcl \
 	  > $(FLAT_BUILD)/dev/hje_top.log 2>&1
+
+# Hold at FF at the top registers behind the slice outputs, on the slice's fast and
+# early views as the top's flow reads them and flat, endpoint by endpoint. With
+# EARLY_VIEW_FLAT_SLACKS the flat side is taken from an earlier run's file.
+EARLY_VIEW_OUT ?= $(FLAT_BUILD)/early_view
+EARLY_VIEW_SLICE_VIEWS ?= build/hje_slice/abstract
+EARLY_VIEW_FAST_LIB ?= $(EARLY_VIEW_SLICE_VIEWS)/hje_slice_fast.lib
+EARLY_VIEW_EARLY_LIB ?= $(EARLY_VIEW_SLICE_VIEWS)/hje_slice_fast_early.lib
+EARLY_VIEW_FLAT_SLACKS ?=
+TCLSH ?= tclsh
+
+.PHONY: early-view-check early-view-check-faults
+
+early-view-check:
+	@mkdir -p $(EARLY_VIEW_OUT)
+	@out=$(EARLY_VIEW_OUT); failed=0; \
+	flat_slacks=$${EARLY_VIEW_FLAT_SLACKS:-$$out/flat.slacks}; \
+	rm -f $$out/view.slacks $$out/early_view.rpt; \
+	if [ -z "$(EARLY_VIEW_FLAT_SLACKS)" ]; then rm -f $$out/flat.slacks; sides="view flat"; else sides=view; fi; \
+	for side in $$sides; do \
+	  EARLY_SIDE=$$side EARLY_SDC=$(FLAT_SDC_func) EARLY_OUT=$$out EARLY_SLACKS=$$out/$$side.slacks \
+	    SLICE_SIGNOFF=$(SLICE_SIGNOFF) TOP_SIGNOFF=$(TOP_SIGNOFF) \
+	    SLICE_FAST_LIB=$(EARLY_VIEW_FAST_LIB) SLICE_EARLY_LIB=$(EARLY_VIEW_EARLY_LIB) \
+	    THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
+	    $(FLAT_STA) scripts/flat/early_view.tcl > $$out/$$side.log 2>&1; \
+	  status=$$?; \
+	  grep "^early view $$side: " $$out/$$side.log; \
+	  if [ $$status -ne 0 ]; then \
+	    echo "FAIL $$side session exit $$status, see $$out/$$side.log"; \
+	    rm -f $$out/$$side.slacks; failed=1; \
+	  fi; \
+	done; \
+	echo "inputs: $(TOP_SIGNOFF), $(SLICE_SIGNOFF), $(EARLY_VIEW_FAST_LIB) max, $(EARLY_VIEW_EARLY_LIB) min, flat $$flat_slacks"; \
+	$(TCLSH) scripts/flat/early_view_compare.tcl $$out/view.slacks $$flat_slacks > $$out/early_view.rpt 2>&1; \
+	status=$$?; \
+	cat $$out/early_view.rpt; \
+	grep -Eq "^(PASS|FAIL)$$" $$out/early_view.rpt || { echo "FAIL no verdict from the comparison"; failed=1; }; \
+	test $$status -eq 0 && test $$failed -eq 0
+
+# The late fast view read for min, and no early view at all. Each is timed on the
+# views only against the clean run's flat side, and is caught when the check fails
+# with a range of differences unlike the clean one.
+EARLY_VIEW_FAULT_BUILD := $(FLAT_BUILD)/early_view_faults
+EARLY_VIEW_FAULTS := late_for_min missing_early
+
+early-view-check-faults:
+	@mkdir -p $(EARLY_VIEW_FAULT_BUILD)
+	@build=$(EARLY_VIEW_FAULT_BUILD); \
+	$(FLAT_MAKE) early-view-check EARLY_VIEW_OUT=$$build/clean > $$build/clean.log 2>&1; \
+	if [ ! -s $$build/clean/flat.slacks ] || ! grep -q "^early view less flat: " $$build/clean.log; then \
+	  echo "clean inputs: no comparison, see $$build/clean.log"; exit 1; \
+	fi; \
+	clean_range=$$(grep "^early view less flat: " $$build/clean.log); \
+	echo "clean: $$clean_range, $$(tail -n 1 $$build/clean.log)"; \
+	missed=0; \
+	for fault in $(EARLY_VIEW_FAULTS); do \
+	  bad=$$build/$$fault; rm -rf $$bad; mkdir -p $$bad; \
+	  case $$fault in \
+	    late_for_min) cp $(EARLY_VIEW_FAST_LIB) $$bad/hje_slice_fast_early.lib ;; \
+	    missing_early) ;; \
+	  esac; \
+	  if $(FLAT_MAKE) early-view-check EARLY_VIEW_OUT=$$bad/check EARLY_VIEW_EARLY_LIB=$$bad/hje_slice_fast_early.lib \
+	      EARLY_VIEW_FLAT_SLACKS=$$build/clean/flat.slacks > $$bad.log 2>&1; then \
+	    echo "fault $$fault: missed, the check passed"; missed=$$((missed + 1)); \
+	  elif [ "$$(grep '^early view less flat: ' $$bad.log)" = "$$clean_range" ]; then \
+	    echo "fault $$fault: missed, same range as the clean inputs, see $$bad.log"; missed=$$((missed + 1)); \
+	  else \
+	    echo "fault $$fault: caught, $$(grep -m 1 -E '^(early view less flat|FAIL)' $$bad.log)"; \
+	  fi; \
+	done; \
+	echo "faults: $$missed of $(words $(EARLY_VIEW_FAULTS)) missed"; \
+	test $$missed -eq 0

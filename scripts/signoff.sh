@@ -102,10 +102,13 @@ join eco-frozen slice-eco-signoff
 top_eco_signoff() { signoff_run hje_top_eco "$(share $(( cores - check_threads )))"; }
 background top-eco-signoff top_eco_signoff
 step flat-timing make flat-timing-check THREADS="$check_threads"
+step early-view make early-view-check THREADS="$check_threads"
 join top-eco-signoff
 step layout-eco make layout-checks "${eco_layouts[@]}"
 step flat-timing-eco make flat-timing-check "${eco_layouts[@]}" FLAT_OUT=build/flattiming/check_eco \
   THREADS="$top_threads"
+step early-view-eco make early-view-check "${eco_layouts[@]}" EARLY_VIEW_SLICE_VIEWS=build/hje_slice_eco/abstract \
+  EARLY_VIEW_OUT=build/flattiming/early_view_eco THREADS="$top_threads"
 
 # hand-off views of all four layouts
 step views make views THREADS="$top_threads" VIEWS_RUN="make signoff"

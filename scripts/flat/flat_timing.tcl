@@ -80,46 +80,13 @@ step inputs {
 line PASS inputs "$top_outputs and $slice_outputs, $corner parasitics, $sdc_file"
 
 # libraries
-#
-# The kit's clock gate gives its falling output arc a condition that holds whenever the
-# gate is open. With scan_en held high that condition disables the default arc, and no
-# rising edge passes the gate. We read the sequential libraries with that condition
-# taken off, which leaves the arc unconditional.
+source scripts/flat/flat_reading.tcl
 set kit_corner [dict get {SS SS FF FF} $corner]
 set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set mended_dir $out/liberty.$corner
 
-proc read_mended {path} {
-  global mended_dir
-  set file [open $path]
-  set text [read $file]
-  close $file
-  set count [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
-  if {$count == 0} {
-    error "[file tail $path] holds no clock gate arc to mend"
-  }
-  file mkdir $mended_dir
-  set copy $mended_dir/[file tail $path]
-  set file [open $copy w]
-  puts -nonewline $file $text
-  close $file
-  read_liberty $copy
-}
-
 step libraries {
-  suppress_msg 1212
-  foreach vt {R L SL} {
-    foreach library [list AO_${vt}VT_${kit_corner}_nldm_211120.lib.gz INVBUF_${vt}VT_${kit_corner}_nldm_220122.lib.gz \
-        OA_${vt}VT_${kit_corner}_nldm_211120.lib.gz SIMPLE_${vt}VT_${kit_corner}_nldm_211120.lib.gz] {
-      read_liberty $library_dir/asap7sc7p5t_$library
-    }
-    read_mended $library_dir/asap7sc7p5t_SEQ_${vt}VT_${kit_corner}_nldm_220123.lib
-  }
-
-  # The macro views are typical only, so every corner reads the same ones.
-  foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_64x64} {
-    read_liberty $library_dir/$macro.lib
-  }
+  read_kit_libraries $kit_corner
 }
 
 # netlists
@@ -127,53 +94,11 @@ step libraries {
 step link {
   read_verilog $slice_netlist
   read_verilog $top_netlist
-  if {![link_design -no_black_boxes hje_top]} {
-    error "hje_top does not link, see the warnings above"
-  }
-  foreach slice $slices {
-    set instance [sta::find_instance $slice]
-    if {$instance eq "NULL" || $instance eq ""} {
-      error "$slice is not in the top netlist"
-    }
-    if {[$instance is_leaf] || [get_name [$instance cell]] ne "hje_slice"} {
-      error "$slice is not linked to the slice netlist"
-    }
-  }
+  link_top netlist
 }
 line PASS link "hje_top with [llength $slices] slices linked to $slice_netlist"
 
 # parasitics
-#
-# A flat layout may keep slashes in its names, and its SPEF then names another divider.
-# The divider is set to the file's while it is read.
-#
-# The top's file goes first, and nothing is timed until the last slice is read. A slice's
-# port net joins the network of the top net outside it, and a net reduced in between
-# keeps its top part only.
-proc read_parasitics {} {
-  global top_spef slice_spef slices
-  foreach {file path} [list $top_spef "" {*}[concat {*}[lmap slice $slices {list $slice_spef $slice}]]] {
-    set divider /
-    set header [open $file]
-    while {[gets $header text] >= 0} {
-      if {[regexp {^\*DIVIDER\s+(\S)} $text -> divider]} {
-        break
-      }
-      if {[string match "\*NAME_MAP*" $text] || [string match "\*D_NET*" $text]} {
-        break
-      }
-    }
-    close $header
-    sta::set_path_divider $divider
-    if {$path eq ""} {
-      read_spef $file
-    } else {
-      read_spef -path $path $file
-    }
-    sta::set_path_divider /
-  }
-}
-
 step parasitics {
   read_parasitics
 }
@@ -217,32 +142,10 @@ line [expr {[llength $unannotated] <= $unannotated_limit ? "PASS" : "FAIL"}] ann
 
 # constraints
 #
-# The SDC is read as sign-off reads it, with the tree built, so that its port budgets
-# count from the mean arrival. Parasitics are read again afterwards, since the timer
-# keeps the reduced nets of any arrival the SDC asked for.
+# Parasitics are read again after the SDC, since the timer keeps the reduced nets of
+# any arrival the SDC asked for.
 step constraints {
-  set ::clock_tree_built 1
-  foreach {name value} [list SIGNOFF_MODE $mode SIGNOFF_CORNER $corner SIGNOFF_ROLE [dict get {SS slow FF fast} $corner]] {
-    set ::$name $value
-    set ::env($name) $value
-  }
-  cd $root
-  source $sdc_file
-
-  # The slice's SRAM views are typical only as well. The slice's own SDC derates them
-  # by 10% each way and the top's SDC has no such cells, so we add the same derate.
-  set memories [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeram7_256x32}]
-  set_timing_derate -early -cell_delay 0.90 $memories
-  set_timing_derate -late -cell_delay 1.10 $memories
-
-  foreach clock [all_clocks] {
-    if {![$clock is_virtual]} {
-      set_propagated_clock $clock
-    }
-  }
-  set_operating_conditions -analysis_type on_chip_variation
-  set ::sta_recovery_removal_checks_enabled 1
-  set ::sta_gated_clock_checks_enabled 1
+  read_constraints $sdc_file $mode $corner 1
   read_parasitics
 }
 line PASS constraints "$sdc_file, clocks propagated, slice SRAMs derated 10%"

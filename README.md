@@ -211,6 +211,7 @@ slice's. The own checks are:
 | `bump-sources-check` | the top's bump feed points in its sign-off configuration match `scripts/bump_sources.py` (also in CI) |
 | `eco-frozen-check` | the ECO sign-off's frozen `except` names and goal cell count match the ECO's apply report (`make eco-frozen-write` writes them) |
 | `eco-top-synth` | stops when an ECO patch changes RTL that the top's synthesis reads, since the top after the ECO keeps its netlist |
+| `early-view-check` | hold at FF at every top register behind a slice output, on the slice's early view as the top's flow reads it against flat timing; fails where the view reads more than the flow's 1 ps of extra hold uncertainty better |
 | `views-sdc-check` | each hand-off SDC, read in a bare `sta` with the views alone, gives every port the slack that the flow's SDC gives it on the final database, within 1 ps, at every level, mode and corner |
 
 Each has a `-faults` target that plants bad inputs and passes only if the check
@@ -317,11 +318,13 @@ is identical to release run 4's:
 - The slice's Liberty views hold one arc per output, from its latest path. For
   hold at FF the slice also writes an early view, with each output's earliest
   clock-to-output, which the top's flow reads as the fast corner's min library
-  and sign-off reads as the fast view. On run top-routed-5 it read hold at the
-  1,068 registers behind slice outputs 5.7 ps worse to 0.4 ps better than flat
-  timing, where the earlier views read 9 to 28 ps better, so the flow's extra
-  hold uncertainty there fell from 25 ps to 1 ps. That figure rests on one
-  layout, and flat timing stays the measure of those paths.
+  and sign-off reads as the fast view. `make early-view-check` compares it with
+  flat timing at every top register behind a slice output and fails where it
+  reads more than the flow's 1 ps of extra hold uncertainty better than flat.
+  On run top-drivers-1 (run early-view-1) it read hold at those 1,059
+  registers 7.0 ps worse to 0.2 ps better than flat timing, where the earlier
+  views read 9 to 28 ps better, so the flow's extra hold uncertainty there is
+  1 ps. Release 1.1 is to measure it on the released top.
 - DRC ran on the deck's sampled windows (264 of the top's 1,320, 59 of the
   slice's 294; sign-off's default), and on two further draws of each ECO'd
   layout (run release-5); the windows outside those draws have not been

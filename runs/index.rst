@@ -380,3 +380,21 @@ timing rests on typical-only views, so every slack here is an estimate.
      - 0
      - 3 rule-spacing markers
      - 
+   * - `early-view-1 <2026-12-27-handoff-dev.rst>`_
+     - hje_top
+     - make early-view-check on top-drivers-1's partial sign-off outputs: the early fast view reads hold at the 1,059 registers behind slice outputs 7.0 ps worse to 0.2 ps better than flat timing
+     - 
+     - 
+     - +11.1 ps (view), +11.5 ps (flat)
+     - 
+     - 
+     - 
+   * - `views-sdc-1 <2026-12-27-handoff-dev.rst>`_
+     - both
+     - make views, views-eco and views-sdc-check on the development levels: 24 of 24 bare sta sessions give the flow's port slacks within 0.001 ps; the dropped input delay is caught at both levels
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -266,8 +266,11 @@ The streams follow AXI4-Stream: a transfer takes place on a rising edge of
 The ingress opens one batch at a time. While a batch is open it takes tuples
 only from that batch's stream, at up to one per cycle, until the transfer with
 ``tlast``. The other stream's port accepts at most two transfers and then
-holds ``tready`` low until its batch can open. When no batch is open and both
-ports hold a first transfer in the same cycle, the build batch opens first.
+holds ``tready`` low until its batch can open. Batches open in the order in
+which their first transfers are accepted at the ports. When both ports accept a
+first transfer on the same edge, the build batch opens first. A probe batch is
+therefore joined against the table of the last build batch whose first transfer
+was accepted before its own, or on the same edge.
 
 A batch is open from the cycle its first tuple is taken by the ingress until
 its last. Batches are processed in the order in which they open.

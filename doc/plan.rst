@@ -57,8 +57,12 @@ Each stream input is registered next to its pin. Behind each input port sits a
 two-entry buffer, because ``tready`` is driven from a register and a transfer
 may already be on its way when it falls. That buffer is why the other port can
 take up to two transfers while a batch is open. The ingress opens one batch at
-a time, gives the build port the first pick when both offer a first transfer,
-and then reads only the open batch's stream until its ``tlast``.
+a time and then reads only the open batch's stream until its ``tlast``. Batches
+open in the order in which their first transfers were accepted at the ports,
+and the build batch goes first when both came on the same edge. A small queue
+of port ids keeps that order. It gets an entry as each port accepts a batch's
+first transfer and gives one up as each batch opens. Each port holds at most
+two tuples, so four entries are enough.
 
 The fold XORs the sixteen 2-bit fields of the key into a slice number from 0 to
 3. A build row and a probe with the same key therefore always meet in the same

@@ -62,6 +62,25 @@ OUTLINE_DB ?= $(TOP_BUILD)/place.odb
 top-outline-check:
 	OUTLINE_DB=$(OUTLINE_DB) $(TOP_OPENROAD) flow/hje_top/check_outline.tcl
 
+# The outline check must fail on a cell moved onto another and on one moved onto a
+# result FIFO macro, both of which lie outside the slice bodies.
+OUTLINE_FAULTS := build/outline_faults
+.PHONY: top-outline-check-faults
+top-outline-check-faults:
+	@mkdir -p $(OUTLINE_FAULTS)
+	@for fault in cell fifo; do \
+	  OUTLINE_DB=$(OUTLINE_DB) PLANT=$$fault PLANT_DB=$(OUTLINE_FAULTS)/$$fault.odb \
+	    $(TOP_OPENROAD) flow/hje_top/plant_overlap.tcl > $(OUTLINE_FAULTS)/$$fault.plant.log 2>&1 \
+	    || { echo "outline fault $$fault: could not plant, see $(OUTLINE_FAULTS)/$$fault.plant.log"; exit 1; }; \
+	  if $(MAKE) --no-print-directory top-outline-check OUTLINE_DB=$(OUTLINE_FAULTS)/$$fault.odb \
+	      > $(OUTLINE_FAULTS)/$$fault.log 2>&1; then \
+	    echo "outline fault $$fault: missed"; exit 1; \
+	  fi; \
+	  grep -q 'DPL-0033' $(OUTLINE_FAULTS)/$$fault.log \
+	    || { echo "outline fault $$fault: the check failed without a placement violation"; exit 1; }; \
+	  echo "outline fault $$fault: caught"; \
+	done
+
 # Clock trees, routing and the hand-off views
 
 TOP_ROUTE_TCL := flow/hje_top/corners.tcl flow/hje_top/geometry.tcl flow/hje_top/margins.tcl $(COMMON_TCL)

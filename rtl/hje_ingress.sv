@@ -1,5 +1,6 @@
 // The ingress picks the stream of the open batch and holds the next command for dispatch.
-// One batch is open at a time, and the build port wins when both offer a first tuple.
+// One batch is open at a time, and batches open in the order in which their first
+// transfers were accepted at the ports, build first when both came on the same edge.
 // The head register keeps each tuple until dispatch takes it, and after the last tuple
 // of a batch it turns into the batch end, which goes to all four slices.
 module hje_ingress (
@@ -30,10 +31,12 @@ module hje_ingress (
 );
 
   logic         build_valid;
+  logic         build_first;
   logic         build_last;
   logic [127:0] build_tuple;
   logic         build_pop;
   logic         probe_valid;
+  logic         probe_first;
   logic         probe_last;
   logic [127:0] probe_tuple;
   logic         probe_pop;
@@ -47,6 +50,13 @@ module hje_ingress (
   logic         open_build_q;
   logic         head_free;
   logic         select_build;
+  logic [3:0]   order_build_q;
+  logic [2:0]   order_count_q;
+  logic [3:0]   order_build_d;
+  logic [2:0]   order_count_d;
+  logic         order_build;
+  logic         order_ready;
+  logic         opening;
   logic         take;
   logic         next_last;
   logic [127:0] next_tuple;
@@ -68,7 +78,8 @@ module hje_ingress (
     .head_tuple   (build_tuple),
     .head_last    (build_last),
     .pop          (build_pop),
-    .accepted     (build_accepted)
+    .accepted     (build_accepted),
+    .accepted_first (build_first)
   );
 
   hje_ingress_skid u_probe_skid (
@@ -85,14 +96,51 @@ module hje_ingress (
     .head_tuple   (probe_tuple),
     .head_last    (probe_last),
     .pop          (probe_pop),
-    .accepted     (probe_accepted)
+    .accepted     (probe_accepted),
+    .accepted_first (probe_first)
   );
+
+  // batch order
+  // A queue of port ids, one for each batch whose first transfer has been accepted
+  // but which has not opened yet. A port holds at most two tuples, so at most four
+  // batches wait. A first transfer can open its batch in the cycle it is accepted,
+  // so the choice also sees the entries that go in on this edge.
+  assign order_ready = order_count_q != 3'd0 || build_first || probe_first;
+  assign order_build = order_count_q != 3'd0 ? order_build_q[0] : build_first;
+  assign opening = take && !batch_open_q;
+
+  always_comb begin
+    order_build_d = order_build_q;
+    order_count_d = order_count_q;
+    if (build_first) begin
+      order_build_d[order_count_d[1:0]] = 1'b1;
+      order_count_d = order_count_d + 3'd1;
+    end
+    if (probe_first) begin
+      order_build_d[order_count_d[1:0]] = 1'b0;
+      order_count_d = order_count_d + 3'd1;
+    end
+    if (opening) begin
+      order_build_d = {1'b0, order_build_d[3:1]};
+      order_count_d = order_count_d - 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      order_build_q <= 4'd0;
+      order_count_q <= 3'd0;
+    end else begin
+      order_build_q <= order_build_d;
+      order_count_q <= order_count_d;
+    end
+  end
 
   // stream choice
   assign head_free = !head_valid_q || (tuple_sent && !head_last_q) || end_sent;
-  assign select_build = batch_open_q ? open_build_q : build_valid;
-  assign build_pop = head_free && build_valid && select_build && (batch_open_q || open_allowed);
-  assign probe_pop = head_free && probe_valid && !select_build && (batch_open_q || open_allowed);
+  assign select_build = batch_open_q ? open_build_q : order_build;
+  assign build_pop = head_free && build_valid && select_build && (batch_open_q || (open_allowed && order_ready));
+  assign probe_pop = head_free && probe_valid && !select_build && (batch_open_q || (open_allowed && order_ready));
   assign take = build_pop || probe_pop;
 
   assign next_last = select_build ? build_last : probe_last;
@@ -150,6 +198,9 @@ module hje_ingress (
     if (reset_n) begin
       assert (!(tuple_sent && (!head_valid_q || head_end_q)));
       assert (!(end_sent && !head_end_q));
+      assert (order_count_q <= 3'd4);
+      assert (!(order_count_q == 3'd4 && (build_first || probe_first)));
+      assert (!(!batch_open_q && !order_ready && (build_valid || probe_valid)));
     end
   end
 

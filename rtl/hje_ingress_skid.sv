@@ -17,11 +17,13 @@ module hje_ingress_skid (
   output logic [127:0] head_tuple,
   output logic         head_last,
   input  logic         pop,
-  output logic         accepted
+  output logic         accepted,
+  output logic         accepted_first
 );
 
   logic         ready_q;
   logic         presented_q;
+  logic         first_q;
   logic         pin_live_q;
   logic         pin_valid_q;
   logic         pin_last_q;
@@ -74,11 +76,14 @@ module hje_ingress_skid (
     if (!reset_n) begin
       ready_q <= 1'b0;
       presented_q <= 1'b0;
+      first_q <= 1'b1;
       pin_live_q <= 1'b0;
       spill_valid_q <= 1'b0;
     end else begin
       ready_q <= ready_d;
       presented_q <= tready;
+      if (accepted)
+        first_q <= pin_last_q;
       pin_live_q <= tready || (pin_live_q && !pop_pin && !move);
       spill_valid_q <= move || (spill_valid_q && !pop_spill);
     end
@@ -102,6 +107,7 @@ module hje_ingress_skid (
   assign head_tuple = spill_valid_q ? spill_tuple_q : pin_tuple_q;
   assign head_last = spill_valid_q ? spill_last_q : pin_last_q;
   assign accepted = presented_q && pin_valid_q;
+  assign accepted_first = accepted && first_q;
 
   always_ff @(posedge clk) begin
     if (reset_n) begin

@@ -51,7 +51,12 @@ if {(($pass eq "first" && $eco_wanted) || ($pass eq "eco" && ($slew_wanted || $v
 }
 require_slew_headroom $slew_headroom
 
+# A round removes fill, adds and moves cells and legalizes them, so the placement
+# is checked again on what goes out.
 check_slice_outlines
+with_slices_as_cover {
+  check_placement -verbose
+}
 check_supplies
 
 # Hand-off views

@@ -303,7 +303,8 @@ arrive in either order or together. Each is accepted once, and ``bvalid``
 rises after both have been accepted; the write takes effect on the edge on
 which ``bvalid`` rises. A read returns ``rvalid`` with data after ``arready``.
 When a read and a write are both waiting, the write is served first, so a read
-waiting with a write to the same address returns the written value.
+waiting with a write to the same address returns the written value. A write is
+waiting from the cycle in which its address or its data is offered.
 
 Registers
 ---------
@@ -366,11 +367,12 @@ Registers
      - Meaning
    * - 0
      - ``ready``
-     - the core is out of reset, the directories are cleared and the
-       committed program is loaded, so the stream ports may accept
+     - set when ``tready`` may first rise after a core reset, and held until
+       the next core reset
    * - 1
      - ``program_pending``
-     - the committed program has not yet been taken by every slice
+     - the committed program has not yet been taken by every slice. A commit
+       of the program that every slice holds leaves it 0.
    * - 2
      - ``batch_open``
      - a build or probe batch is open at the ingress
@@ -378,13 +380,15 @@ Registers
      - ``slice_idle``
      - slice 3 to 0 has no work
 
+Other bits of ``STATUS`` read 0.
+
 ``CONTROL`` and the slot registers form the *working program*. A write of 1 to
 bit 0 of ``COMMIT`` copies the whole working program into the *committed
 program* on one edge of ``clk_reg``. The committed program cannot be read.
 
 The counters are 32 bits wide, count in the ``clk`` domain, wrap at 2^32, and
 are cleared only by the core reset. A read returns the value of the counter at
-the ``clk_reg`` edge on which the read is performed.
+the ``clk_reg`` edge on which ``rvalid`` rises.
 
 Programs and commits
 ~~~~~~~~~~~~~~~~~~~~
@@ -397,8 +401,9 @@ a delivery is in progress, no batch opens.
 
 So a commit made while a batch is open takes effect for the first batch that
 opens after the open batch closes. A commit made while no batch is open takes
-effect for the next batch to open. When the write response of a commit and the
-first transfer of a batch at the ingress fall within 8 ``clk`` cycles of each
+effect for the next batch to open. When the write response of a commit and a
+batch's first transfer at its port, while no other batch is open or waiting,
+fall within 8 ``clk`` cycles of each
 other, that batch may use either program; the order is free. Two commits with
 no batch opened between them behave as the second alone.
 
@@ -442,6 +447,10 @@ low during a register reset. The clocks must run during a reset.
      - the longer of the two
      - Both effects. The core starts with the default program.
 
+From the second ``clk`` edge of a core reset, ``STATUS`` reads 0x02
+(``program_pending`` 1, since the committed program is loaded again) and the
+counters read 0.
+
 The first transfer on a port may be offered in the first cycle after its reset
 ends; the port accepts it when ``tready`` or ``awready`` or ``arready`` is high.
 
@@ -466,7 +475,9 @@ combinationally. Flow control is by credits.
    * - ``rst_n``
      - in
      - 1
-     - synchronous reset, active low, from a spine register
+     - synchronous reset, active low, from a spine register, at least 4
+       cycles. ``cmd_credit``, ``res_valid`` and the status outputs are low
+       from its second edge.
    * - ``cmd_valid``
      - in
      - 1
@@ -475,7 +486,7 @@ combinationally. Flow control is by credits.
      - in
      - 3
      - 0 build row, 1 build end, 2 probe, 3 probe end, 4 program; 5 to 7
-       are taken and ignored
+       are taken and ignored and do not end a run of build rows
    * - ``cmd_tuple``
      - in
      - 128
@@ -557,8 +568,9 @@ A slice can take one command per cycle while it has room.
 A build row or build end that does not follow a build row starts a new
 table: the row count and the overflow flag restart and ``bucket_hash`` is
 latched. So every build batch, including one that sent the slice nothing but
-its build end, makes a new table, and the table is closed by its build end. The walk order of a chain is from the newest row
-to the oldest.
+its build end, makes a new table, and the table is closed by its build end.
+The walk order of a chain is from the newest row to the oldest. A build row,
+build end or program command waits until every context is free.
 
 Results
 ~~~~~~~
@@ -579,11 +591,12 @@ results of a lone probe leave exactly 2k cycles apart when their rows lie k
 places apart in its chain, and a probe end sent right after a lone probe whose
 bucket holds n rows gives its end tag at most 2n + 20 cycles after that probe's
 ``cmd_valid``. A probe sent right after a build end sees every row of the
-build batch. With four or more probes in
-its contexts and credits in hand it sends one result per cycle on chains where
-every step passes. A probe taken into an empty queue whose chain has one
-entry gives its first result on ``res_valid`` at most 11 cycles after the
-cycle in which its ``cmd_valid`` was high.
+build batch. While four or more contexts are ready to read their next row
+and credits are in hand, it sends one result per cycle on chains where every
+step passes. A probe taken into an empty queue, with credits in hand and no
+other context walking, whose chain has one entry gives its first result on
+``res_valid`` at most 11 cycles after the cycle in which its ``cmd_valid`` was
+high.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -594,7 +607,8 @@ shadow program. Word 0 is the control word in the format of ``CONTROL``, words
 ignored. The shadow has no effect until a program command reaches the head of
 the queue, and the program command waits for the compare pipeline to empty.
 The spine sends a program command no earlier than the cycle after its last
-``cfg_valid``. The shadow after a reset holds the default program.
+``cfg_valid``, and ``cfg_valid`` stays low while a program command is queued.
+The shadow after a reset holds the default program.
 The active program after a reset is the default program.
 
 Status

@@ -169,7 +169,8 @@ Register file and program delivery
 The register file runs on ``clk_reg`` and holds the working program (join type
 and eight slot programs), the commit register, the status and the counter
 reads. A commit copies the working program into the committed program on one
-``clk_reg`` edge and marks a delivery pending.
+``clk_reg`` edge and, when it differs from the program last delivered, marks a
+delivery pending.
 
 The spine starts a delivery only when no batch is open at the ingress and every
 slice has taken the previous program command. While a delivery is pending or in
@@ -180,13 +181,13 @@ copies its shadow into its active program when that command reaches the head
 of its queue and the compare pipeline is empty, which is after the previous
 batch end has retired. Since no batch opens during a delivery, the program
 command is the last one the spine sent to the slice, so the slice has taken it
-once all of its credits are back. ``STATUS.program_pending`` is high from the
+once all of its credits are back. ``STATUS.program_pending`` is high from such a
 commit until then. A register reset makes the default program the committed
 one, and the spine delivers it like a commit.
 
 The event counters (build tuples, probe tuples, results and dropped rows) count
 in the ``clk`` domain. A read captures the counter in a ``clk_reg`` register on
-the edge of the read. ``bucket_hash`` is stored, read back and carried to the
+the edge on which ``rvalid`` rises. ``bucket_hash`` is stored, read back and carried to the
 program in each slice, where it has no effect until the ECO.
 
 Slice pipeline

@@ -115,7 +115,7 @@ on typical-only views and is an estimate.
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Core clock | 1.066 GHz (0.938 ns) at SS | slice: setup +60.9 ps, hold +6.1 ps (FF); top after its ECO round: setup +28.7 ps, hold +9.4 ps (FF); sign-off's slack check at both levels | release-5 |
-| Probe rate, one-entry chains, all slots passing | 95 per 100 cycles or more | 100 | top bench, run `test=workload` |
+| Probe rate, one-entry chains, all slots passing, keys of any fold | 95 per 100 cycles or more | 100 with keys spread over the four slices; no bench run measures keys of one fold | top bench, run `test=workload` |
 | Chain step rate with four or more ready contexts | 95 per 100 cycles or more | 100 | slice bench, run `test=chain_step` |
 | Probe latency, one-entry chain | 11 cycles at most | 9 | slice bench, run `test=latency` |
 | Slice size | about 24,000 cells | 17,226 at synthesis (`NUM_CONTEXTS` 12), 20,919 routed with buffers, 24,559 with taps | contexts, release-5 |

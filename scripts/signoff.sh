@@ -90,6 +90,7 @@ step scan-shift make scan-shift-check THREADS="$check_threads"
 step four-state make four-state-check
 step clock-gate make clock-gate-check THREADS="$check_threads"
 step top-outline make top-outline-check OUTLINE_DB=build/hje_top/final.odb
+step top-outline-faults make top-outline-check-faults OUTLINE_DB=build/hje_top/final.odb
 step scan-shift-eco make scan-shift-check "${eco_layouts[@]}" SIMCHECK_BUILD=build/simcheck_eco \
   THREADS="$check_threads"
 step four-state-eco make four-state-check "${eco_layouts[@]}" SIMCHECK_BUILD=build/simcheck_eco

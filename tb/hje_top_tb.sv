@@ -178,6 +178,7 @@ module hje_top_tb;
   int           batch_first [$];
   int           batch_size [$];
   int           batch_table [$];
+  int           batch_follows [$];
   int           batch_accepted [$];
   longint       batch_offered [$];
   longint       batch_lo [$];
@@ -188,6 +189,7 @@ module hje_top_tb;
   int           stream_queue [2][$];
   bit           driver_busy [2];
   bit           stream_pause [2];
+  int           stream_hold [2];
   int           stream_rate [2];
   bit           noise = 1'b0;
   bit           noise_in_reset = 1'b0;
@@ -196,7 +198,7 @@ module hje_top_tb;
   int           probe_order [$];
   int           result_pointer = 0;
   int           last_build = -1;
-  int           latest_probe = -1;
+  int           opened_build = -1;
 
   longint       accepted_build = 0;
   longint       accepted_probe = 0;
@@ -218,6 +220,11 @@ module hje_top_tb;
   int           reference_batch [$];
   bit [256:0]   reference_entry [$];
   int unsigned  reference_set [bit [256:0]];
+
+  // Results kept for probe batches that a test inspects itself
+  bit           watched [int];
+  int           watched_batch [$];
+  bit [256:0]   watched_entry [$];
 
   // Scoreboard sets, keyed by {tuser, tdata}
   int unsigned  expected_set [bit [256:0]];
@@ -441,11 +448,33 @@ module hje_top_tb;
       fail($sformatf("probe batch %0d: the bench model and the reference vectors disagree", id));
   endfunction
 
+  // On a mismatch, the table that would explain the results, newest first:
+  // a build batch, -1 for the empty table, or -2 for none
+  function automatic int matching_table(int id);
+    int kept = batch_table[id];
+    int found = -2;
+    for (int other = batch_stream.size() - 1; other >= -1 && found == -2; other--) begin
+      if (other == kept || (other >= 0 && (batch_stream[other] != BUILD || batch_lo[other] < 0)))
+        continue;
+      batch_table[id] = other;
+      foreach (candidates[c]) begin
+        build_expected(id, candidates[c]);
+        if (sets_equal()) begin
+          found = other;
+          break;
+        end
+      end
+    end
+    batch_table[id] = kept;
+    return found;
+  endfunction
+
   function automatic void close_probe_batch(int id);
     longint hi = batch_end[id];
     int     shown = 0;
     int     missing = 0;
     int     extra = 0;
+    int     other;
     if (batch_open_by[id] >= 0 && batch_open_by[id] < hi)
       hi = batch_open_by[id];
     find_candidates(batch_lo[id], hi);
@@ -456,6 +485,7 @@ module hje_top_tb;
       if (sets_equal())
         return;
     end
+    other = matching_table(id);
     build_expected(id, candidates[candidates.size() - 1]);
     foreach (expected_set[entry])
       if (!actual_set.exists(entry) || actual_set[entry] < expected_set[entry])
@@ -463,8 +493,9 @@ module hje_top_tb;
     foreach (actual_set[entry])
       if (!expected_set.exists(entry) || expected_set[entry] < actual_set[entry])
         extra += actual_set[entry] - (expected_set.exists(entry) ? expected_set[entry] : 0);
-    fail($sformatf("probe batch %0d (%0d probes, table %0d): %0d results missing and %0d unexpected against %0d candidate programs, last %s",
-                   id, batch_size[id], batch_table[id], missing, extra, candidates.size(), program_text(candidates[candidates.size() - 1])));
+    fail($sformatf("probe batch %0d (%0d probes, table %0d): %0d results missing and %0d unexpected against %0d candidate programs, last %s%s",
+                   id, batch_size[id], batch_table[id], missing, extra, candidates.size(), program_text(candidates[candidates.size() - 1]),
+                   other >= -1 ? $sformatf(", results match table %0d", other) : ""));
     foreach (expected_set[entry])
       if (shown < 4 && (!actual_set.exists(entry) || actual_set[entry] < expected_set[entry])) begin
         $display("  missing    %s", entry_text(entry));
@@ -479,28 +510,16 @@ module hje_top_tb;
   endfunction
 
   // Batch submission
-  function automatic bit probe_known_open();
-    return latest_probe < 0 || batch_aborted[latest_probe] || batch_accepted[latest_probe] >= 3 || batch_end[latest_probe] >= 0;
-  endfunction
-
-  // A build batch offered while an earlier probe batch has not opened could
-  // overtake it, so we hold the build batch back until that probe batch is
-  // known to be open: its third transfer is accepted or its end has come back.
+  //
+  // The table of a probe batch is set when its first transfer is accepted, so
+  // a build batch is sent at once, even while an earlier probe batch waits.
   task automatic submit(input int stream, output int id);
-    longint start = cycle;
-    if (stream == BUILD)
-      while (!probe_known_open()) begin
-        @(posedge clk);
-        if (cycle - start > 20000) begin
-          fail("probe batch never opened, so the next build batch could not be sent");
-          finish_run();
-        end
-      end
     id = batch_stream.size();
     batch_stream.push_back(stream);
     batch_first.push_back(tuple_store.size());
     batch_size.push_back(staged.size());
-    batch_table.push_back(stream == PROBE ? last_build : -1);
+    batch_table.push_back(-1);
+    batch_follows.push_back(stream == PROBE ? last_build : -1);
     batch_accepted.push_back(0);
     batch_offered.push_back(-1);
     batch_lo.push_back(-1);
@@ -518,10 +537,8 @@ module hje_top_tb;
     staged.delete();
     if (stream == BUILD)
       last_build = id;
-    else begin
+    else
       probe_order.push_back(id);
-      latest_probe = id;
-    end
   endtask
 
   task automatic submit_build(output int id);
@@ -532,13 +549,21 @@ module hje_top_tb;
     submit(PROBE, id);
   endtask
 
+  // Batches open in the order in which their first transfers are accepted, the
+  // build batch first on a shared edge. The drivers report the build port first,
+  // so a probe batch takes the last build batch accepted up to its own edge.
   function automatic void accept(int stream, int index);
     int id = tuple_batch[index];
     tuple_accept[index] = cycle;
     if (batch_aborted[id])
       fail($sformatf("transfer of batch %0d accepted after its reset", id));
-    if (batch_accepted[id] == 0)
+    if (batch_accepted[id] == 0) begin
       batch_lo[id] = cycle;
+      if (stream == BUILD)
+        opened_build = id;
+      else
+        batch_table[id] = opened_build;
+    end
     batch_accepted[id]++;
     if (batch_accepted[id] == 3)
       batch_open_by[id] = cycle;
@@ -553,12 +578,14 @@ module hje_top_tb;
 
   // Stream drivers
   //
-  // Batches open in the order in which the bench submits them. A probe batch
-  // is offered only once the build batch before it has been offered, because
-  // the build port wins when both hold a first transfer.
+  // A probe batch is offered no earlier than the build batch submitted before
+  // it, so that a test's probes normally meet the table it has just sent. A
+  // hold stops a stream before the tuple given.
   function automatic bit may_offer(int stream, int index);
     int id = tuple_batch[index];
-    int previous = batch_table[id];
+    int previous = batch_follows[id];
+    if (stream_hold[stream] >= 0 && index >= stream_hold[stream])
+      return 1'b0;
     if (stream == BUILD || batch_offered[id] >= 0 || previous < 0)
       return 1'b1;
     return batch_offered[previous] >= 0 || batch_aborted[previous];
@@ -609,6 +636,7 @@ module hje_top_tb;
   initial begin
     stream_rate = '{100, 100};
     stream_pause = '{1'b0, 1'b0};
+    stream_hold = '{-1, -1};
     driver_busy = '{1'b0, 1'b0};
     fork
       drive_streams();
@@ -659,6 +687,11 @@ module hje_top_tb;
         fail($sformatf("end of probe batch %0d before its %0d probes were accepted", id, batch_size[id]));
       batch_end[id] = cycle;
       close_probe_batch(id);
+      if (watched.exists(id))
+        foreach (actual_set[entry]) begin
+          watched_batch.push_back(id);
+          watched_entry.push_back(entry);
+        end
       actual_set.delete();
       result_pointer++;
     end
@@ -709,10 +742,11 @@ module hje_top_tb;
         batch_aborted[i] = 1'b1;
     stream_queue[BUILD].delete();
     stream_queue[PROBE].delete();
+    stream_hold = '{-1, -1};
     result_pointer = probe_order.size();
     actual_set.delete();
     last_build = -1;
-    latest_probe = -1;
+    opened_build = -1;
     accepted_build = 0;
     accepted_probe = 0;
     sent_results = 0;
@@ -1811,6 +1845,152 @@ module hje_top_tb;
     check_rest();
   endtask
 
+  // Rows of one slice tagged in field 1 with the number their batch will get,
+  // a few of them under the shared key
+  function automatic void stage_tagged_build(int count, int slice, logic [31:0] shared, int shared_rows);
+    int tag = batch_stream.size();
+    rows.delete();
+    for (int i = 0; i < count - shared_rows; i++)
+      rows.push_back(tuple_of(key_in(slice), tag, $urandom, 0));
+    for (int i = 0; i < shared_rows; i++)
+      rows.push_back(tuple_of(shared, tag, i, 0));
+    stage_rows_shuffled();
+  endfunction
+
+  function automatic void check_taken_behind(int probe, int build);
+    if (batch_lo[probe] >= 0 && batch_table[probe] != build)
+      fail($sformatf("probe batch %0d: first transfer accepted at cycle %0d behind build batch %0d, not behind build batch %0d",
+                     probe, batch_lo[probe], batch_table[probe], build));
+  endfunction
+
+  // Every pair of a watched probe batch must carry a row of the build batch given
+  function automatic void check_rows_from(int probe, int build);
+    int pairs = 0;
+    int foreign = 0;
+    int other = -1;
+    if (batch_end[probe] < 0)
+      return;
+    foreach (watched_batch[i])
+      if (watched_batch[i] == probe && !watched_entry[i][256]) begin
+        pairs++;
+        if (watched_entry[i][63:32] != 32'(build)) begin
+          foreign++;
+          other = watched_entry[i][63:32];
+        end
+      end
+    if (pairs == 0)
+      fail($sformatf("probe batch %0d gave no pair, although its key is in build batch %0d", probe, build));
+    if (foreign > 0)
+      fail($sformatf("probe batch %0d got %0d rows of build batch %0d, expected rows of build batch %0d only",
+                     probe, foreign, other, build));
+  endfunction
+
+  // Batch order at the ingress, set by acceptance at the ports
+  task automatic test_batch_order();
+    localparam int END_LIMIT = 2000;
+    logic [31:0]  shared;
+    logic [31:0]  status;
+    int           sizes [6];
+    int           builds [6];
+    int           early [2];
+    int           first_build;
+    int           second_build;
+    int           probe_id;
+    int           later;
+    longint       start;
+
+    load_program(plain_program(0), 1'b1);
+    wait_cycles(15);
+
+    // one probe taken while a one-slice build batch drains, next build batch held after three tuples
+    shared = key_in(0);
+    stage_tagged_build(40, 0, shared, 2);
+    submit_build(first_build);
+    wait_accepted(first_build, 40, 2000);
+    staged.push_back(tuple_of(shared, 0, 0, 0));
+    submit_probe(probe_id);
+    watched[probe_id] = 1'b1;
+    wait_accepted(probe_id, 1, 200);
+    stage_tagged_build(12, 0, shared, 2);
+    submit_build(second_build);
+    stream_hold[BUILD] = batch_first[second_build] + 3;
+    start = cycle;
+    while (batch_end[probe_id] < 0 && cycle - start < END_LIMIT)
+      @(posedge clk);
+    if (batch_end[probe_id] < 0) begin
+      read_register(STATUS, status);
+      fail($sformatf("probe batch %0d never ended: %0d cycles after its transfer, with build batch %0d held at %0d of %0d transfers, STATUS %h",
+                     probe_id, cycle - start, second_build, batch_accepted[second_build], batch_size[second_build], status));
+    end
+
+    // The hold is released in any case, so that a block that opened the held
+    // batch first can still finish and show which table the probe met.
+    stream_hold[BUILD] = -1;
+    wait_batch_end(probe_id, END_LIMIT);
+    check_taken_behind(probe_id, first_build);
+    check_rows_from(probe_id, first_build);
+    wait_quiet(20000);
+
+    // the same without the hold, first build batches of 8 to 67 rows
+    for (int round = 0; round < 16; round++) begin
+      shared = key_in(0);
+      stage_tagged_build($urandom_range(8, 67), 0, shared, $urandom_range(1, 3));
+      submit_build(first_build);
+      wait_accepted(first_build, batch_size[first_build], 2000);
+      staged.push_back(tuple_of(shared, 0, 0, 0));
+      if (round % 2 == 1)
+        staged.push_back(small_tuple(key_in(0)));
+      submit_probe(probe_id);
+      watched[probe_id] = 1'b1;
+      wait_accepted(probe_id, 1, 200);
+      stage_tagged_build($urandom_range(4, 40), 0, shared, 2);
+      submit_build(second_build);
+      wait_batch_end(probe_id, END_LIMIT);
+      check_taken_behind(probe_id, first_build);
+      check_rows_from(probe_id, first_build);
+      wait_quiet(20000);
+    end
+
+    // six build batches back to back, short probe batches taken in the first and the fourth
+    for (int round = 0; round < 2; round++) begin
+      shared = key_in(1);
+      for (int i = 0; i < 6; i++) begin
+        sizes[i] = i % 3 == 1 ? $urandom_range(48, 64) : $urandom_range(16, 40);
+        stage_tagged_build(sizes[i], i % 3 == 2 ? 2 : 0, shared, 1 + i % 2);
+        submit_build(builds[i]);
+      end
+      wait_accepted(builds[0], 6, 2000);
+      staged.push_back(tuple_of(shared, 0, 0, 0));
+      staged.push_back(small_tuple(key_in(3)));
+      submit_probe(early[0]);
+      watched[early[0]] = 1'b1;
+
+      // Each probe batch goes out at once, ahead of the build batches still
+      // queued at the build port.
+      batch_follows[early[0]] = -1;
+      wait_accepted(builds[3], 6, 4000);
+      staged.push_back(small_tuple(key_in(2)));
+      staged.push_back(tuple_of(shared, 0, 0, 0));
+      staged.push_back(tuple_of(shared, 1, 0, 0));
+      submit_probe(early[1]);
+      watched[early[1]] = 1'b1;
+      batch_follows[early[1]] = -1;
+      wait_quiet(20000);
+      for (int i = 0; i < 2; i++) begin
+        later = builds[3 * i + 2];
+        check_taken_behind(early[i], builds[3 * i]);
+        check_rows_from(early[i], builds[3 * i]);
+        if (batch_end[early[i]] > batch_lo[later])
+          fail($sformatf("probe batch %0d, taken at cycle %0d, ended at cycle %0d, after build batch %0d was taken at cycle %0d",
+                         early[i], batch_lo[early[i]], batch_end[early[i]], later, batch_lo[later]));
+        else
+          $display("batch_order: probe batch %0d ended %0d cycles before build batch %0d was taken",
+                   early[i], batch_lo[later] - batch_end[early[i]], later);
+      end
+    end
+    check_rest();
+  endtask
+
   // Register map, access orders, write before read, counters in traffic
   task automatic test_registers();
     logic [31:0] value;
@@ -2306,6 +2486,13 @@ module hje_top_tb;
 
   logic [287:0] records [RECORD_LIMIT];
 
+  // The vectors pair batches in file order, so each batch is offered only once
+  // the one before it has its first transfer accepted.
+  task automatic wait_previous_accepted();
+    if (batch_stream.size() > 0)
+      wait_accepted(batch_stream.size() - 1, 1, 4000);
+  endtask
+
   task automatic run_reference(input string path);
     logic [7:0]   kind;
     logic [23:0]  argument;
@@ -2331,12 +2518,15 @@ module hje_top_tb;
         end
         RECORD_BUILD: begin
           staged.push_back(data[127:0]);
-          if (argument[0])
+          if (argument[0]) begin
+            wait_previous_accepted();
             submit_build(id);
+          end
         end
         RECORD_PROBE: begin
           staged.push_back(data[127:0]);
           if (argument[0]) begin
+            wait_previous_accepted();
             submit_probe(id);
             batch_reference[id] = 1'b1;
           end
@@ -2369,7 +2559,7 @@ module hje_top_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     case (test_name)
-      "workload", "joins", "long_chain", "tables", "commit", "ingress", "registers":
+      "workload", "joins", "long_chain", "tables", "commit", "ingress", "batch_order", "registers":
         start_run();
       "reset_core", "reset_reg", "reset_both", "reset_sweep", "random":
         ;
@@ -2385,6 +2575,7 @@ module hje_top_tb;
       "tables":      test_tables();
       "commit":      test_commit();
       "ingress":     test_ingress();
+      "batch_order": test_batch_order();
       "registers":   test_registers();
       "reset_core":  test_reset_core();
       "reset_reg":   test_reset_reg();

@@ -20,7 +20,6 @@
       "+test=tables",
       "+test=commit",
       "+test=ingress",
-      "+test=batch_order",
       "+test=registers",
       "+test=reset_core",
       "+test=reset_reg",

@@ -2574,7 +2574,10 @@ module hje_top_tb;
       "long_chain":  test_long_chain();
       "tables":      test_tables();
       "commit":      test_commit();
-      "ingress":     test_ingress();
+      "ingress": begin
+        test_batch_order();
+        test_ingress();
+      end
       "batch_order": test_batch_order();
       "registers":   test_registers();
       "reset_core":  test_reset_core();

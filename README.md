@@ -207,7 +207,7 @@ slice's. The own checks are:
 | `clock-gate-check` | the slice testbench's runs on the RTL, with a monitor on every clock gate that fails a pulse while its enable and `scan_en` are low |
 | `flat-timing-check` | both netlists and parasitics timed flat in sta, SS and FF, func and shift, with the setup path into each slice's directory address and the worst setup and hold path each way between `clk` and `clk_reg` |
 | `slvt-check`, `utilization-check`, `channel-check`, `pin-side-check`, `ir-sum-check` | SLVT share, L utilization, channels between slices, pin sides and the two levels' IR drops summed |
-| `top-outline-check` | no top instance over a slice's L body |
+| `top-outline-check` | no top instance over a slice's L body, and `check_placement` clean with the slices read as cover cells (cells on rows and sites, no overlap between cells or with a FIFO macro); `top-outline-check-faults` plants a cell on another cell and one on a FIFO macro, and both must fail |
 | `bump-sources-check` | the top's bump feed points in its sign-off configuration match `scripts/bump_sources.py` (also in CI) |
 | `eco-frozen-check` | the ECO sign-off's frozen `except` names and goal cell count match the ECO's apply report (`make eco-frozen-write` writes them) |
 | `eco-top-synth` | stops when an ECO patch changes RTL that the top's synthesis reads, since the top after the ECO keeps its netlist |

@@ -36,9 +36,13 @@ if {$plant eq "cell"} {
   if {$target eq ""} {
     error "no $fifo_master_name instance to plant a fault on"
   }
+  # on the rows' site grid, so that the overlap is the only fault
   set box [$target getBBox]
-  set x [expr {($box xMin) + ([$box dx] / 2) / [$site getWidth] * [$site getWidth]}]
-  set y [expr {($box yMin) + ([$box dy] / 2) / [$site getHeight] * [$site getHeight]}]
+  set origin [[lindex [$block getRows] 0] getOrigin]
+  set width [$site getWidth]
+  set height [$site getHeight]
+  set x [expr {[lindex $origin 0] + ([$box xMin] + [$box getDX] / 2 - [lindex $origin 0]) / $width * $width}]
+  set y [expr {[lindex $origin 1] + ([$box yMin] + [$box getDY] / 2 - [lindex $origin 1]) / $height * $height}]
   $moved setLocation $x $y
   puts "plant: [$moved getName] moved onto [$target getName]"
 } else {

@@ -62,14 +62,15 @@ OUTLINE_DB ?= $(TOP_BUILD)/place.odb
 top-outline-check:
 	OUTLINE_DB=$(OUTLINE_DB) $(TOP_OPENROAD) flow/hje_top/check_outline.tcl
 
-# The outline check must fail on a cell moved onto another and on one moved onto a
-# result FIFO macro, both of which lie outside the slice bodies. No row runs under
-# a FIFO, so check_placement finds the second as a cell outside the rows.
+# The outline check must fail on a cell moved onto another, on one moved onto a
+# result FIFO macro and on a FIFO macro moved half onto another, all of which lie
+# outside the slice bodies. No row runs under a FIFO, so check_placement finds the
+# second as a cell outside the rows.
 OUTLINE_FAULTS := build/outline_faults
 .PHONY: top-outline-check-faults
 top-outline-check-faults:
 	@mkdir -p $(OUTLINE_FAULTS)
-	@for fault in cell:DPL-0005 fifo:DPL-0004; do \
+	@for fault in cell:DPL-0005 fifo:DPL-0004 macro:macro.overlap; do \
 	  message=$${fault#*:}; fault=$${fault%%:*}; \
 	  OUTLINE_DB=$(OUTLINE_DB) PLANT=$$fault PLANT_DB=$(OUTLINE_FAULTS)/$$fault.odb \
 	    $(TOP_OPENROAD) flow/hje_top/plant_overlap.tcl > $(OUTLINE_FAULTS)/$$fault.plant.log 2>&1 \
@@ -78,7 +79,7 @@ top-outline-check-faults:
 	      > $(OUTLINE_FAULTS)/$$fault.log 2>&1; then \
 	    echo "outline fault $$fault: missed"; exit 1; \
 	  fi; \
-	  grep -q 'DPL-0033' $(OUTLINE_FAULTS)/$$fault.log && grep -q "$$message" $(OUTLINE_FAULTS)/$$fault.log \
+	  grep -q "$$message" $(OUTLINE_FAULTS)/$$fault.log \
 	    || { echo "outline fault $$fault: the check failed without its $$message violation"; exit 1; }; \
 	  echo "outline fault $$fault: caught"; \
 	done

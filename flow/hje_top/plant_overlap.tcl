@@ -1,5 +1,6 @@
 # Plants a placement fault in a copy of a top database: a standard cell moved onto
-# another (PLANT=cell) or onto a result FIFO macro (PLANT=fifo)
+# another (PLANT=cell) or onto a result FIFO macro (PLANT=fifo), or a FIFO macro
+# moved half onto another (PLANT=macro)
 read_db $::env(OUTLINE_DB)
 source flow/hje_top/geometry.tcl
 set plant $::env(PLANT)
@@ -45,8 +46,24 @@ if {$plant eq "cell"} {
   set y [expr {[lindex $origin 1] + ([$box yMin] + [$box getDY] / 2 - [lindex $origin 1]) / $height * $height}]
   $moved setLocation $x $y
   puts "plant: [$moved getName] moved onto [$target getName]"
+} elseif {$plant eq "macro"} {
+  set fifos {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $fifo_master_name} {
+      lappend fifos $inst
+    }
+  }
+  set fifos [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $fifos]
+  if {[llength $fifos] < 2} {
+    error "fewer than two $fifo_master_name instances to plant a fault with"
+  }
+  lassign $fifos moved target
+  set box [$target getBBox]
+  $moved setPlacementStatus PLACED
+  $moved setLocation [expr {[$box xMin] + [$box getDX] / 2}] [$box yMin]
+  puts "plant: [$moved getName] moved half onto [$target getName]"
 } else {
-  error "PLANT is cell or fifo, not $plant"
+  error "PLANT is cell, fifo or macro, not $plant"
 }
 
 write_db $::env(PLANT_DB)

@@ -259,3 +259,35 @@ in a clean clone, is the run that closes them and has not been made yet.
        buffer beside the old driver.
      - Runs base-5 (the reading) and slice-eco-3 (the ECO costs the slice's
        worst setup 6.7 ps, from +85.6 to +78.9 ps)
+   * - I1
+     - With no batch open, the ingress gave the build port every pick while
+       its buffer held a tuple. A build batch offered after a probe batch's
+       first transfer had been accepted could open ahead of it. A source that
+       held that build batch until the probe's end-of-batch then waited for
+       good (STATUS 0xF5, no end-of-batch), and without the pause the probe
+       batch was joined against the later table.
+     - serious
+     - Batches open in the order in which their first transfers are accepted
+       at the ports, the build batch first on a shared edge. A queue of four
+       port ids in the ingress keeps that order. The interface specification
+       and the plan state the rule.
+     - Top bench, ``ingress`` run, which starts with the batch order cases
+       (the case above with the hold, 16 rounds without it, and six build
+       batches back to back with early probe batches). The scoreboard takes a
+       probe batch's table from acceptance order, so every run checks the
+       rule. The new cases, and five of the other runs, fail on the old
+       ingress, and every run passes on the new one (run top-function-1)
+   * - I2
+     - The top's final stages ran no ``check_placement`` after their ECO
+       round, which removes fill, adds and moves cells and legalizes them. The
+       pending rows waived the whole placement and macro checks, although only
+       the items that read a slice as its bounding box failed.
+     - minor
+     - Both final stages and ``make top-outline-check`` run
+       ``check_placement`` with the slices read as cover cells, and the check
+       also fails on overlapping macro shapes. The pending rows name only the
+       two items that fail.
+     - ``make top-outline-check-faults`` on release run 6's top placement (a
+       cell on a cell, a cell on a FIFO macro and a FIFO macro on another, all
+       caught). The final stages' check on a top after its rounds is planned,
+       since release run 6 stopped before that point

@@ -398,3 +398,21 @@ timing rests on typical-only views, so every slack here is an estimate.
      - 
      - 
      - 
+   * - `top-function-1 <2026-12-28-release-6.rst>`_
+     - hje_top
+     - RTL and bench: signoff run --only lock,design,bench,coverage,mutants on the ingress's batch order and the bench that checks it (commit 579a494): bench 16 of 16, coverage and mutants pass, two new survivors in the order queue
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `release-6 <2026-12-28-release-6.rst>`_
+     - both
+     - make signoff on commit e84a5c4: SIGNOFF PASS hje_slice (slice-slew-1's layout again), SIGNOFF PASS hje_slice_eco (29 passed); the top's final stage stopped after two ECO rounds under its 14% slew headroom, with hold -6.4 ps
+     - +19.2
+     - 0
+     - -6.4 ps
+     - 0
+     - 0
+     - 

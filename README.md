@@ -18,25 +18,48 @@ keeps each slice's result FIFO in the slice's notch, 52 macros in all.
 
 ## Release 1.1, in preparation
 
-Release 1.1 changes the flow, the constraints and the hand-off, not the RTL.
-It has not been run yet: it is to be one uninterrupted plain `make signoff`
-on one commit in a clean clone with the locked limits beside it. Until then
-release 1.0 below is the signed-off state. The changes, each tried on
-development layouts (run record "Development runs towards release 1.1" in `runs/`):
+Release 1.1 changes the top's RTL in one place, the flow, the constraints and
+the hand-off. It is not signed off yet. Release 1.0 below is the last
+signed-off state, and its top still has the ingress fault that 1.1 mends.
+
+- The ingress now opens batches in the order in which their first transfers
+  are accepted at the ports, the build batch first on a shared edge (commit
+  `0ee08fe`). Before, with no batch open it gave the build port every pick, so
+  a build batch offered after a probe batch's first transfer could open ahead
+  of it, and a source that held that build batch until the probe's
+  end-of-batch waited for good. The top bench's `ingress` run shows it, and
+  its scoreboard checks the order in every run. The slice's RTL and netlist
+  do not change.
+- The top's final stages and `make top-outline-check` run `check_placement`
+  with the slices read as cover cells, and the pending list names only the two
+  sign-off items that read a slice as its bounding box.
+
+Release run 6 (record in `runs/`), `make signoff` on a clean clone of commit
+`e84a5c4`, built the slice and its ECO, and stopped in the top's final stage:
+
+| Level | Result | Release 1.0 |
+|---|---|---|
+| `hje_slice` | SIGNOFF PASS, 28 passed; setup +85.6 ps, hold +10.0 ps | setup +60.9 ps, hold +6.1 ps |
+| `hje_slice_eco` | SIGNOFF PASS, 29 passed; setup +78.9 ps, hold +9.5 ps, 1.91% of cells changed | SIGNOFF PASS, setup +39.1 ps |
+| `hje_top` | final stage stopped after two ECO rounds: worst slew 13.9% inside its limit, under the 14% the stage holds, hold -6.4 ps, setup +19.2 ps | setup +28.7 ps, hold +9.4 ps |
+| `hje_top_eco` | not built | SIGNOFF OPEN on its 'tool:' rows |
+
+The other changes of 1.1, each tried on development layouts (run record
+"Development runs towards release 1.1" in `runs/`):
 
 | Change | Release 1.0 | Development run |
 |---|---|---|
-| worst data slew at SS, slice (limit 320 ps) | 298.2 ps | 255.5 ps (slice-slew-1) |
+| worst data slew at SS, slice (limit 320 ps) | 298.2 ps | 255.5 ps (slice-slew-1, and release run 6) |
 | worst data slew at SS, top | 289.2 ps | 248.1 ps (top-drivers-1) |
-| top nets over 60 µm from an x1 or x2 driver, given an x4 driver or a buffer at placement | none | 866 |
+| top nets over 60 µm from an x1 or x2 driver, given an x4 driver or a buffer at placement | none | 866 (744 in release run 6) |
 | tolerated offset between `clk` and `clk_reg` at the pins | none modeled | ±30 ps, as inter-clock uncertainty; crossings +11.1 ps hold at FF and +53.0 ps setup at SS at worst, flat |
 | hand-off SDCs | the flow's, needing sign-off's `sdc.tcl` | numeric, one a level, mode and corner; a bare `sta` gives the flow's port slacks within 0.001 ps |
-| ECO loads on old drivers | straight on the driver (write_phase path lost 47 ps) | behind a buffer where slack or distance calls for it (49 drivers, slice-eco-3) |
+| ECO loads on old drivers | straight on the driver (write_phase path lost 47 ps) | behind a buffer where slack or distance calls for it (49 drivers, slice-eco-3, and release run 6) |
 | layout thread counts | from the command line | pinned in the Makefile |
 
-After the ECO (run slice-eco-3) the slice reads 259.9 ps of slew at sign-off,
-setup +78.9 ps (the ECO now costs 6.7 ps of it, 21.8 ps in release 1.0) and
-1.91% of its cells changed.
+After the ECO (run slice-eco-3, repeated exactly in release run 6) the slice
+reads 259.9 ps of slew at sign-off, setup +78.9 ps (the ECO now costs 6.7 ps
+of it, 21.8 ps in release 1.0) and 1.91% of its cells changed.
 
 ## Release 1.0
 
@@ -102,7 +125,9 @@ and a third (`bca7439`) moved their common part into one module: the
 assertions of five slice modules now arm only after a full-length reset. They
 touch simulation only, and the synthesized slice netlist is unchanged byte for
 byte. From here an RTL change needs a reason from a report, a review or a
-failing test, named in its commit. Coverage runs in CI at both levels.
+failing test, named in its commit. The ingress's batch order (commit `0ee08fe`)
+is the first such change after release 1.0, called for by a top bench case that
+the old ingress failed. Coverage runs in CI at both levels.
 
 ## Targets and results
 
@@ -297,12 +322,19 @@ is identical to release run 4's:
 
 ## Open points
 
+- The top of release run 6 did not reach its views. Its final stage read
+  setup +20.0 ps, hold -18.2 ps and 14.1% of slew headroom on the first pass,
+  and after two ECO rounds setup +19.2 ps, hold -6.4 ps and 13.9% (worst pin
+  `_17539_/A`, 275.6 ps at SS against 320 ps), so it stopped under the 14% that
+  it holds. Read on the first round's database: the hold misses are at one
+  FIFO bank's write data (`u_fifo2.u_bank3`), whose clock branch, one BUFx8
+  with 50.6 fF, reaches the bank 49 ps after the launching registers, and the
+  slew pin is on the input port `scan_mode`'s unbuffered net (22.1 fF, 155 µm
+  up from the pin), which `buffer_ports` leaves out because the port is under
+  case analysis. Both fixes are for the next run.
 - Release 1.0's slew margins are thin (top 9.6% inside the limit after its
-  ECO round, slice 6.8%). The fixes for release 1.1 (planned drivers at the
-  top's placement, a 14% headroom that the final stages hold, with a second
-  round and a stop) read 20.2% in the slice and 22.5% at the top in the
-  development runs; release 1.1 has still to show them from one `make
-  signoff`.
+  ECO round, slice 6.8%). The slice of release run 6 reads 20.2% after its
+  round and signs off with a worst slew of 255.5 ps.
 - The flow's final stages load the slow and fast corners in one session, and
   with both loaded `at_mean_arrival` picks another reference register for the
   port budgets than sign-off's one-corner sessions (3.8 to 7 ps apart on the
@@ -367,11 +399,30 @@ is identical to release run 4's:
   it ends). Neither changes a port or a top register in functional mode.
   `make clock-gate-check` shows the slice's survivor, which sign-off's bench
   cannot hold because its design check refuses a bind inside the design.
-- Sign-off's placement and macro checks read a slice as its bounding box, which
-  the notch FIFOs overlap; `make top-outline-check` stands in and passes on
-  both final tops (pending rows starting with `tool:`, tried again with
-  signoff 1.6d on runs top-routed-3 to top-routed-5 and in release runs 2 to
-  5, before and after the ECO).
+- Sign-off's `placement:legal` and `macros:overlap` items read a slice as its
+  bounding box, which the notch FIFOs and cells overlap. The pending list names
+  only those two items at each top configuration, with reasons starting with
+  `tool:`, so the other items of both checks are judged. `make
+  top-outline-check` stands in: every instance off the slices' L bodies, no two
+  macro shapes overlapping (a slice as its L body), and `check_placement` with
+  the slices read as cover cells. Its three planted faults are caught. Both
+  items were tried again with signoff 1.6d on release run 6's top placement.
+- Surviving mutants in the ingress's batch order queue (top sign-off, control
+  draw): the queue's emptiness term in `probe_pop` stuck at 1, and the build
+  push condition stuck at 1 where it writes the queue's bits. By reading, both
+  change nothing that is ever used: a port holds a batch's first tuple only
+  while its queue entry is there, and the second writes only bits beyond the
+  queue's count, which no read selects. Sign-off's proof did not decide them
+  within its time. No test can show them, and no proof of our own was run.
+- The top bench's batch order cases have these weaknesses. The check that an
+  early probe batch ends before the second build batch after it is taken is
+  not a rule of the specification, and it rests on a margin of 67 to 101
+  cycles with `m_axis_result_tready` held high. "results match table N" in a
+  failure names the newest table that explains the results, which with outer
+  joins need not be the one met. Outside those cases a probe batch gets ahead
+  of an earlier submitted build batch only through back-pressure at the build
+  port. The order on a shared edge rests on the drivers reporting the build
+  port first. The "gave no pair" check has not been seen to fail.
 - The top is 21,346 cells at synthesis against its 14,000 estimate, mostly
   flops of the skids, prefetch buffers and per-slice registers.
 - The scan-shift and four-state simulations are zero-delay, and the four-state

@@ -137,13 +137,20 @@ foreach item $long_nets {
 puts "planned drivers: [llength $long_nets] nets over $long_net um, $resized drivers resized, $buffered buffered"
 
 # repair
-# Repair leaves a net under case analysis alone, so scan_en is freed while repair
-# runs and gets a buffer tree to its 7,325 pins.
+# buffer_ports and repair leave a port under case analysis alone, so the test inputs
+# are freed while they run: scan_en gets a buffer tree to its 7,325 pins, and
+# scan_mode a buffer at its pin. Left under case analysis, scan_mode drove 22.1 fF of
+# wire from its pin straight across 155 um, and its far load read 275.6 ps of slew at
+# SS against 320 (release run 6).
 estimate_parasitics -placement
+set test_ports [get_ports {scan_en scan_mode}]
+if {[llength $test_ports] != 2} {
+  error "expected the input ports scan_en and scan_mode"
+}
+unset_case_analysis $test_ports
 buffer_ports
-unset_case_analysis [get_ports scan_en]
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 $test_ports
 repair_timing -setup -setup_margin 20
 
 # legalization

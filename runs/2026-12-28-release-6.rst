@@ -133,16 +133,24 @@ end at the write data of one FIFO bank, ``u_fifo2.u_bank3.u_macro``, one at
      -0.6 ps  u_fifo2.u_bank2.u_macro/wdata_in[4]  <- u_fifo2.in_data_q[132]
      -0.4 ps  u_fifo1.in_data_q[215]/D             <- u_slice1/res_data[215]
 
-On the worst path the launching register is clocked at 272.6 ps and the
-bank's ``wclk`` at 321.8 ps. The bank's clock comes through
-``clk_u_fifo2.u_bank3.u_macro``, a BUFx8 that drives two banks' clock pins
-with 50.6 fF (48.1 ps of slew, 50.0 ps of delay), against the macro's 50 ps
-of hold on its typical-only view. The path already holds one HB4xp67 hold
-cell (37.9 ps). So the miss comes from a late, heavily loaded macro clock
-branch, and the round's repair, judged on estimated wires, left the
-extracted paths short by up to 6.3 ps. The next run is to split that clock
-buffer's load, or place it at the banks, so that the bank's clock arrives
-closer to the launching registers.
+On the worst path the launching register is clocked at 272.6 ps (early) and
+the bank's ``wclk`` at 321.8 ps (late). The bank's clock comes through
+``clk_u_fifo2.u_bank3.u_macro``, a BUFx8 beside the bank that drives the
+bank's own two clock pins, ``wclk`` and ``rclk``, of 25 fF each (50.6 fF,
+48.1 ps of slew, 50.0 ps of delay), against the macro's 50 ps of hold on its
+typical-only view. The path already holds one HB4xp67 hold cell (37.9 ps).
+A second reading of the same database, per bank at FF, put the banks'
+``wclk`` from 2.6 ps before to 18.7 ps after the registers that launch write
+data bits 0, 20, 40 and 63, and
+found over 400 ps of setup slack at SS on every bank's write and read paths
+and over 140 ps of hold at FF on its read paths. Swapping the 16 bank clock
+buffers for BUFx12, BUFx16f or BUFx24 in that session moved the worst bank's
+hold slack by -5.5 to +1.3 ps only, since a larger buffer loads the tree net
+above it. So the miss comes from the bank clock branches hanging low in the
+tree, late against the registers while the register file asks 50 ps of hold,
+and the round's repair, judged on estimated wires, left the extracted paths
+short by up to 6.3 ps. The next run is to hang the bank clock buffers higher
+in the tree, so that the banks are clocked ahead of their registers.
 
 The worst slew pin, ``_17539_/A`` (an INVx4), is on the net of the input port
 ``scan_mode``. The port drives it straight through 22.1 fF of wire, from the

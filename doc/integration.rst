@@ -504,9 +504,11 @@ Open items
 ----------
 
 - Sign-off's pending list keeps two 'tool:' rows for each top configuration,
-  ``placement`` and ``macros``, because those checks read each slice as its
-  bounding box. ``make top-outline-check`` stands in and passes on both final
-  tops (run release-5).
+  the items ``placement:legal`` and ``macros:overlap``, because those items
+  read each slice as its bounding box; the other items of both checks are
+  judged. ``make top-outline-check`` stands in: every instance off the slices'
+  L bodies, no two macro shapes overlapping, and ``check_placement`` with the
+  slices read as cover cells.
 - The top's worst slew is 289.2 ps at SS against 320 ps (run release-5), and
   its final stage reads 9.6% of headroom, so a change that lengthens a spine
   wire can take a pin over.

@@ -187,24 +187,15 @@ clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}]] \
 tidy_clock_leaves 30
 puts "cts: trees built in [expr {[clock seconds] - $start_time}] s"
 
-# SRAM clock pins above the nearest ungated leaf
+# SRAM clock pins on the nearest ungated leaf
 #
 # A register file's two clock pins load a net like twenty registers do, so each
-# macro gets a buffer of its own beside its pins. The register file asks 50 ps of
-# hold on every input at every corner, while its write and read paths keep over
-# 400 ps of setup slack at SS and its read paths over 140 ps of hold at FF (release
-# run 6). Its clock therefore runs ahead of its registers': the buffer hangs on the
-# net four buffer levels up from the leaf's output, counting the leaf, or on the
-# highest one below the spine tap where the tree is shallower. Two levels up, a
-# bank's clock came 6 to 13 ps after its write registers at FF, the write data took
-# a hold cell an input, and one bank still missed hold by 6.3 ps after the final
-# round (release run 6).
+# macro gets a buffer of its own beside its pins. That buffer and the wire out to
+# the notch take about a tree level's delay, so it hangs one level above the leaf.
 lassign [clock_walk $spine_net] spine_groups leaves
 if {[llength $leaves] == 0} {
   error "the spine's tree has no ungated leaf buffers"
 }
-set memory_levels 4
-set memory_level_counts {}
 set memory_clocks {}
 foreach iterm $memory_pins {
   dict lappend memory_clocks [$iterm getInst] $iterm
@@ -222,18 +213,14 @@ dict for {memory pins} $memory_clocks {
     }
   }
   set net [[$best findITerm A] getNet]
-  for {set level 1} {$level < $memory_levels} {incr level} {
-    set driver [[$net getFirstOutput] getInst]
-    if {![string match BUF* [[$driver getMaster] getName]] || [[$driver findITerm A] getNet] eq $spine_net} {
-      break
-    }
+  set driver [[$net getFirstOutput] getInst]
+  if {[string match BUF* [[$driver getMaster] getName]] && [[$driver findITerm A] getNet] ne $spine_net} {
     set net [[$driver findITerm A] getNet]
   }
-  dict incr memory_level_counts $level
   set net [clock_buffer clk_[$memory getName] $memory_buffer $x $y $net]
   move_loads $pins $net
 }
-puts "cts: [dict size $memory_clocks] SRAMs beside [llength $leaves] ungated leaves, hung at levels above the leaf output: $memory_level_counts"
+puts "cts: [dict size $memory_clocks] SRAMs beside [llength $leaves] ungated leaves"
 
 # Long clock wires are buffered before the balance, which a buffer added later
 # would upset.

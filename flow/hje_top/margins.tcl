@@ -1,5 +1,5 @@
 # Extra hold margin, in the flow only, at the top's registers that capture the
-# slices' outputs.
+# slices' outputs and at the register files.
 #
 # The top times hold at FF on the slice's early view, whose clock-to-output arcs are
 # the earliest paths. On run top-routed-5 with the views of slice-routed-5, flat
@@ -10,6 +10,23 @@
 # more hold uncertainty than the clock's own, the 0.4 ps rounded up. The sign-off SDC
 # is unchanged; reports after the repair read it without the margin.
 set slice_output_hold_margin 1.0
+
+# The register files' clock pins carry more hold uncertainty too. Their 50 ps of
+# hold on every input, at every corner, is repaired on estimated wires, and on
+# release run 6's first ECO round the extraction read one FIFO bank's write data
+# 6.3 ps short of where the round's repair had left it; the round could not mend
+# it again, since resizing alone reached +0.7 ps there on that database. The
+# bank's write and read paths keep over 400 ps of setup slack at SS, so the margin
+# costs only hold cells.
+set register_file_hold_margin 8.0
+
+proc register_file_clock_pins {} {
+  set pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == fakeregfile_64x64" *] -filter "name == wclk"]
+  if {[llength $pins] != 16} {
+    error "expected the 16 register files' wclk pins, found [llength $pins]"
+  }
+  return $pins
+}
 
 # The clock's own hold uncertainty, from the SDC that the flow reads
 proc sdc_hold_uncertainty {sdc} {
@@ -59,9 +76,14 @@ proc with_slice_output_hold_margin {body} {
   set clock_hold [sdc_hold_uncertainty $::env(TOP_FUNC_SDC)]
   puts [format "margins: %d registers capture slice outputs, hold uncertainty %.1f + %.1f ps" \
     [llength $pins] $clock_hold $::slice_output_hold_margin]
+  set memory_pins [register_file_clock_pins]
+  puts [format "margins: %d register files, hold uncertainty %.1f + %.1f ps" \
+    [llength $memory_pins] $clock_hold $::register_file_hold_margin]
   set_clock_uncertainty -hold [expr {$clock_hold + $::slice_output_hold_margin}] $pins
+  set_clock_uncertainty -hold [expr {$clock_hold + $::register_file_hold_margin}] $memory_pins
   set status [catch {uplevel 1 $body} result]
   unset_clock_uncertainty -hold $pins
+  unset_clock_uncertainty -hold $memory_pins
   if {$status} {
     error $result
   }

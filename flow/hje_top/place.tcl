@@ -137,18 +137,30 @@ foreach item $long_nets {
 puts "planned drivers: [llength $long_nets] nets over $long_net um, $resized drivers resized, $buffered buffered"
 
 # repair
-# buffer_ports and repair leave a port under case analysis alone, so the test inputs
-# are freed while they run: scan_en gets a buffer tree to its 7,325 pins, and
-# scan_mode a buffer at its pin. Left under case analysis, scan_mode drove 22.1 fF of
-# wire from its pin straight across 155 um, and its far load read 275.6 ps of slew at
-# SS against 320 (release run 6).
+# buffer_ports and repair leave a port under case analysis alone. scan_mode gets a
+# buffer at its pin: left to the port, its net ran 155 um up from the pin with
+# 22.1 fF of wire, and its far load read 275.6 ps of slew at SS against 320
+# (release run 6). scan_en, and now scan_mode, are freed while repair runs, so
+# that scan_en gets a buffer tree to its 7,325 pins and scan_mode's buffered net
+# is repaired too. buffer_ports runs with both held, as before: freed there as
+# well, scan_en's tree started from a port buffer and left an ICG's SE pin 107 um
+# from its driver at 327.6 ps of slew (release run 7's first top).
 estimate_parasitics -placement
+buffer_ports
+set scan_mode_port [$block findBTerm scan_mode]
+if {$scan_mode_port eq "NULL"} {
+  error "no input port scan_mode"
+}
+set port_box [[lindex [$scan_mode_port getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
+insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net scan_mode -location [list $port_x $port_y] \
+  -buffer_name scan_mode_port_buffer -net_name scan_mode_buffered
 set test_ports [get_ports {scan_en scan_mode}]
 if {[llength $test_ports] != 2} {
   error "expected the input ports scan_en and scan_mode"
 }
 unset_case_analysis $test_ports
-buffer_ports
 repair_design
 set_case_analysis 0 $test_ports
 repair_timing -setup -setup_margin 20

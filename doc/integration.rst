@@ -509,9 +509,13 @@ Open items
   judged. ``make top-outline-check`` stands in: every instance off the slices'
   L bodies, no two macro shapes overlapping, and ``check_placement`` with the
   slices read as cover cells.
-- The top's worst slew is 289.2 ps at SS against 320 ps (run release-5), and
-  its final stage reads 9.6% of headroom, so a change that lengthens a spine
-  wire can take a pin over.
+- The top's worst slew is 251.4 ps at SS against 320 ps, and its final stage
+  reads 21.4% of headroom (run release-7). Nets under case analysis
+  (``scan_en``, ``scan_mode``) are repaired only at placement.
+- The slice's views give its inputs no transition limit, so nothing holds the
+  slew that the chip's logic brings to a slice input to the BUFx2 driver that
+  the slice was timed with (430.0 ps at one input of the top in release run
+  6, read after its first ECO round).
 - The top's mean clock arrival at FF is in no run record.
 - DRC ran on the deck's sampled windows (264 of the top's 1,320, 59 of the
   slice's 294), and on two further draws of each ECO'd layout, which pass

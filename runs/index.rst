@@ -416,3 +416,21 @@ timing rests on typical-only views, so every slack here is an estimate.
      - 0
      - 0
      - 
+   * - `release-7, first top <2026-12-28-release-7.rst>`_
+     - hje_top
+     - make signoff on commit 80e142b, the register files' clock buffers two tree levels higher and the test inputs freed for buffer_ports: final first pass missed setup at a clk_reg crossing and slew on the scan_en tree, and its ECO round stopped (RSZ-0074); stopped with no views
+     - -14.6
+     - 
+     - -25.3 ps
+     - 0
+     - 1
+     - 
+   * - `release-7 <2026-12-28-release-7.rst>`_
+     - both
+     - make signoff on commit 861d4d5: SIGNOFF PASS hje_slice and hje_slice_eco (release run 6's layouts, kept); hje_top SIGNOFF OPEN, 27 passed, open only on its two 'tool:' rows, after one ECO round
+     - +10.2
+     - 0
+     - +9.8 ps
+     - 0
+     - 0
+     - 4998.6

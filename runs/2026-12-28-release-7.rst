@@ -1,0 +1,179 @@
+Release run 7: make signoff for release 1.1, with the top's two fixes
+=====================================================================
+
+``make signoff`` ran twice on a clean clone of ``main`` beside the locked
+limits, in the build folder of release run 6, which kept every slice stage and
+the slice's ECO by the digest of their inputs. The first sequence, on commit
+``80e142b`` from 15:01 UTC, built a top that its final stage could not finish
+(below), and was stopped at 16:35. The second, on commit ``861d4d5`` from
+16:36 UTC, rebuilt the top from placement on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+   * - ``hje_slice``
+     - SIGNOFF PASS, 28 passed
+   * - ``hje_slice_eco``
+     - SIGNOFF PASS, 29 passed
+   * - ``hje_top``
+     - SIGNOFF OPEN, 27 passed; open only on ``placement:legal`` and
+       ``macros:overlap``, its two 'tool:' rows
+   * - ``hje_top_eco``
+     - TOP_ECO_VERDICT
+
+Slice
+-----
+
+Both sequences kept the slice's stages and its ECO. Its sign-off ran again
+beside the top's build in each, with the same figures as release run 6 to the
+tenth of a picosecond: SIGNOFF PASS, 28 passed, setup +85.6 ps, hold
++10.0 ps.
+
+The ECO'd slice's stages were kept too, and ``make eco-frozen-check`` passed
+on the committed list. Its sign-off, in the second sequence: SIGNOFF PASS,
+29 passed, setup +78.9 ps, hold +9.5 ps, 1.91% of the cells changed, as in
+release run 6.
+
+First top, commit 80e142b
+-------------------------
+
+Two changes against release run 6's top:
+
+- The register files' clock buffers hung two tree levels higher (four buffer
+  levels up from the leaf's output, counting the leaf), to clock the banks
+  ahead of their write registers.
+- ``scan_en`` and ``scan_mode`` were freed from case analysis while
+  ``buffer_ports`` and ``repair_design`` ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - placement
+     - 1.9 min
+     - 744 nets given an x4 driver (664) or a buffer (80)
+   * - clock tree
+     - 3.8 min
+     - setup +1.3 ps, hold +7.9 ps, 27,776 cells, 3,144 hold cells (3,668 in
+       release run 6); register files clocked 16.9 ps before the spine
+       registers' mean at FF (3.1 ps after in release run 6)
+   * - global route
+     - 31.9 min
+     - setup +2.0 ps, hold +2.1 ps, 29,483 cells
+   * - detailed route
+     - 25.8 min
+     - 1 violation
+   * - final
+     - about 6 min, stopped
+     - first pass setup -14.6 ps, hold -25.3 ps, worst slew 2.4% over its
+       limit; the ECO round stopped in its setup repair (RSZ-0074, no global
+       route tree for net ``_00935_``), so no views were written
+
+Read on the first pass's database and parasitics, in a session of its own
+with the flow's SDC:
+
+- The worst slew, 327.6 ps at SS against 320, was at
+  ``u_dispatch.g_slice[3].u_tuple_gate.u_icg/SE``, on a branch of the
+  ``scan_en`` tree (``load_slew2436``, a BUFx16f, 50 loads and 28.5 fF of
+  wire), 107 µm from its driver. Freed for ``buffer_ports``, ``scan_en`` got a
+  port buffer, and the tree that ``repair_design`` built from it differs from
+  release run 6's. The round's ``repair_design`` leaves the net alone, since
+  the SDC holds ``scan_en`` by case analysis.
+- The setup miss, -14.6 ps, was at ``u_program_transfer.pending_q`` from
+  ``u_axil_regs.committed_program[66]``, a ``clk_reg`` to ``clk`` crossing,
+  whose capture register was clocked at 496.9 ps at SS, where the spine
+  registers' mean after the tree was 555.3 ps.
+  The register tree's upper nets now carried the register files' long clock
+  wires, and ``repair_clock_nets`` had put BUFx16f buffers on them
+  (``max_length2469`` after ``clkbuf_0_clk_spine_regs``): the spine
+  registers' clock range at SS widened from 524.6–596.3 to 508.6–615.5 ps.
+- The 29 hold misses at FF (worst -23.9 ps) and 5 at SS (worst -25.3 ps) were
+  at ``u_axil_regs.s_axil_rdata`` from the event counters, a ``clk`` to
+  ``clk_reg`` crossing, and one at a scan input.
+
+Both changes were taken back in part for the second top (commit
+``861d4d5``): the bank clock buffers hang where they did in release run 6,
+and ``buffer_ports`` holds both test inputs as before. Instead, the register
+files' ``wclk`` pins carry 8 ps more hold uncertainty while hold is repaired
+(on release run 6's first-round database that turned the bank's -6.3 ps into
+-14.3 ps for the repair to see), and ``scan_mode`` gets a BUFx4f at its pin
+by ``insert_buffer``.
+
+Second top, commit 861d4d5
+--------------------------
+
+.. image:: hje_top_release_7.png
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - placement
+     - 2.3 min
+     - 744 nets given an x4 driver (664) or a buffer (80);
+       ``scan_mode_port_buffer1862`` (BUFx4f) at the ``scan_mode`` pin
+   * - clock tree
+     - 4.6 min
+     - setup +9.7 ps, hold +6.8 ps, 28,962 cells, 3,822 hold cells; spine
+       registers' clock range at SS 524.6–596.3 ps, as in release run 6
+   * - global route
+     - 42.2 min
+     - setup +3.1 ps, hold +2.5 ps, 30,779 cells
+   * - detailed route
+     - 26.7 min
+     - 3 violations
+   * - final with its ECO round
+     - 51.7 min
+     - first pass setup +21.4 ps, hold -17.3 ps, 19.4% of slew headroom and
+       3 router markers, so a round: 460 hold buffers; its first router
+       session left 13 markers and the second none. After the round setup
+       +20.8 ps, hold +9.8 ps, 21.4% of slew headroom, 0 violations,
+       ``check_placement`` with the slices as cover cells passed, views
+       written
+   * - ECO'd top's final
+     - 3.4 min
+     - on the ECO'd slice's views: setup +20.8 ps, hold +9.8 ps, 21.4%, no
+       round needed
+
+The top has 6,097 hold cells after the round (release run 5: 5,137), since
+the register files' write data now gets 8 ps of extra hold margin.
+
+Sign-off of the top (8 jobs, beside the ECO'd top's stage and the own
+checks, 31 minutes, most of it DRC and mutants): SIGNOFF OPEN, 27 passed.
+
+- Slack: setup +10.2 ps at SS, from ``m_axis_result_tready`` to
+  ``u_merge.u_out_gate.u_icg/ENA`` (the flow read +20.8 ps); hold +9.8 ps;
+  hold at SS +19.2 ps.
+- Electrical: worst slew at SS 251.4 ps at ``u_merge.result_sent/D`` (limit
+  320 ps).
+- Clocks: port skew on ``clk`` 31.7 ps at SS (limit 46.9 ps), worst clock pin
+  slew at TT 30.9 ps (limit 60 ps).
+- IR drop 2.26% (VDD) and 2.36% (VSS) at the top; ``make layout-checks`` sums
+  them with the slice's to 2.60% and 2.72% (limit 3%).
+- Power 339.1 mW; DRC clean on the deck's 264 sampled windows of 1,320; LVS,
+  routing, equivalence, bench (16 of 16), coverage, gate simulation and
+  crossings pass.
+- Mutants: 30 of 30, and 17 of 20 in control. The three survivors are the
+  order queue's two (``order_ready`` stuck at 1 in ``probe_pop``,
+  ``build_first`` stuck at 1 in ``order_build_d``) and a bit of a slice's
+  directory clear address, all three already in the README's open points.
+- ``placement:legal`` (70 overlaps, every one with a slice) and
+  ``macros:overlap`` (the FIFO macros and the cells in the notches against a
+  slice's bounding box) fail, and both stand as the
+  pending rows. ``make top-outline-check`` passed on both final tops and its
+  three planted faults were caught.
+
+Own checks on the final tops, before and after the ECO: scan shift,
+four-state reset, clock gate, outline and its faults, and ``make
+layout-checks`` (slice pins, the top's pin groups, the summed IR drop) pass.
+
+What was not run
+----------------
+
+NOT_RUN_TEXT

@@ -21,7 +21,7 @@ the slice's ECO by the digest of their inputs. The first sequence, on commit
      - SIGNOFF OPEN, 27 passed; open only on ``placement:legal`` and
        ``macros:overlap``, its two 'tool:' rows
    * - ``hje_top_eco``
-     - TOP_ECO_VERDICT
+     - SIGNOFF OPEN, 27 passed; open only on the same two 'tool:' rows
 
 Slice
 -----
@@ -165,15 +165,43 @@ checks, 31 minutes, most of it DRC and mutants): SIGNOFF OPEN, 27 passed.
   directory clear address, all three already in the README's open points.
 - ``placement:legal`` (70 overlaps, every one with a slice) and
   ``macros:overlap`` (the FIFO macros and the cells in the notches against a
-  slice's bounding box) fail, and both stand as the
-  pending rows. ``make top-outline-check`` passed on both final tops and its
+  slice's bounding box) fail, and both stand as the pending rows. ``make top-outline-check`` passed on both final tops and its
   three planted faults were caught.
+
+Sign-off of the ECO'd top (11 jobs, beside flat timing): SIGNOFF OPEN, 27
+passed, with the same slack, slew, port skew and IR drop as the top's, power
+339.3 mW, mutants 29 of 30 (a bit of the CRC's final inversion, which only
+renames the buckets) and 17 of 20 in control (the same three survivors), and
+the same two pending items failing.
+
+Flat timing across both levels (``make flat-timing-check``, before the ECO):
+all four sessions pass; setup +1.6 ps at SS, hold +19.2 ps at SS and +9.8 ps
+at FF; the ``clk_reg`` to ``clk`` crossing +47.6 ps of setup at SS and the
+``clk`` to ``clk_reg`` crossing +35.2 ps of hold; hold from the slices'
+outputs into spine registers +23.0 ps at worst at SS and +13.3 ps at FF.
+After the ECO (``make flat-timing-check`` on the ECO'd pair) setup reads
++0.3 ps at SS and hold +9.8 ps at FF. Flat setup is 8.6 to 9.9 ps below what
+sign-off reads on the views; the report names no path for its worst setup,
+and its port budgets count from the mean arrival over all registers, the
+slices' included (505.2 ps at SS). ``make
+early-view-check``: at the 1,061 top registers behind slice outputs the early
+view reads hold 7.3 ps worse to 0.1 ps better than flat timing (median 0.4 ps
+worse), and none more than 1.0 ps better.
 
 Own checks on the final tops, before and after the ECO: scan shift,
 four-state reset, clock gate, outline and its faults, and ``make
 layout-checks`` (slice pins, the top's pin groups, the summed IR drop) pass.
 
-What was not run
-----------------
+Records, and what was not run
+-----------------------------
 
-NOT_RUN_TEXT
+Every sign-off run wrote its figures with ``--record``, and
+``runs/signoff.csv`` now holds this run's rows for all four configurations
+(the slice's and the ECO'd slice's equal release run 6's).
+
+The second sequence ended at 19:53 UTC with all of its 27 steps passed,
+the hand-off views of all four layouts (``make views`` and ``make views-eco``)
+and the standalone view SDCs' check and its faults among them. ``make
+drc-seeds``, the two further DRC draws on each ECO'd layout, was not run, so
+DRC covers the deck's sampled windows only (264 of the top's 1,320). The top's
+hold cells were not split by class in this run.

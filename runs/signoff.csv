@@ -32,33 +32,33 @@ hje_top,bench_cycles,11633
 hje_top,bench_probe_rate_pct,100
 hje_top,bench_probe_window_end_ns,9832.6
 hje_top,bench_probe_window_start_ns,2328.6
-hje_top,cell_area_um2,4909.03
+hje_top,cell_area_um2,4998.64
 hje_top,core_area_um2,129066
 hje_top,die_area_um2,129066
 hje_top,excepted_endpoints,128
 hje_top,exceptions,10
-hje_top,hold_slack_ns,0.009382
+hje_top,hold_slack_ns,0.009827
 hje_top,max_delays_ns,6.564
 hje_top,period_ns,0.938
-hje_top,power_mw,339.005
-hje_top,setup_slack_ns,0.028671
-hje_top,synth_cells,21346
-hje_top,timed_endpoints,33690
-hje_top,wire_length_um,417068
+hje_top,power_mw,339.11
+hje_top,setup_slack_ns,0.010246
+hje_top,synth_cells,21284
+hje_top,timed_endpoints,33726
+hje_top,wire_length_um,400349
 hje_top_eco,bench_cycles,11633
 hje_top_eco,bench_probe_rate_pct,100
 hje_top_eco,bench_probe_window_end_ns,9832.6
 hje_top_eco,bench_probe_window_start_ns,2328.6
-hje_top_eco,cell_area_um2,4909.7
+hje_top_eco,cell_area_um2,4998.64
 hje_top_eco,core_area_um2,129066
 hje_top_eco,die_area_um2,129066
 hje_top_eco,excepted_endpoints,128
 hje_top_eco,exceptions,10
-hje_top_eco,hold_slack_ns,0.010125
+hje_top_eco,hold_slack_ns,0.009827
 hje_top_eco,max_delays_ns,6.564
 hje_top_eco,period_ns,0.938
-hje_top_eco,power_mw,339.149
-hje_top_eco,setup_slack_ns,0.028572
-hje_top_eco,synth_cells,21346
-hje_top_eco,timed_endpoints,33690
-hje_top_eco,wire_length_um,417070
+hje_top_eco,power_mw,339.282
+hje_top_eco,setup_slack_ns,0.010246
+hje_top_eco,synth_cells,21284
+hje_top_eco,timed_endpoints,33726
+hje_top_eco,wire_length_um,400349

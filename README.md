@@ -16,11 +16,12 @@ keeps each slice's result FIFO in the slice's notch, 52 macros in all.
 
 ![Routed top level of release run 7, slices as their abstracts](runs/hje_top_release_7.png)
 
-## Release 1.1, in preparation
+## Release 1.1
 
-Release 1.1 changes the top's RTL in one place, the flow, the constraints and
-the hand-off. Release 1.0 below is the last release, and its top still has the
-ingress fault that 1.1 mends.
+Release 1.1 is run release-7, with its figures from commit `861d4d5`. It
+changes the top's RTL in one place, the flow, the constraints and the
+hand-off. Release 1.0 below is the previous release, and its top still has
+the ingress fault that 1.1 mends.
 
 - The ingress now opens batches in the order in which their first transfers
   are accepted at the ports, the build batch first on a shared edge (commit
@@ -39,14 +40,16 @@ ingress fault that 1.1 mends.
 
 Release run 7 (record in `runs/`), `make signoff` on a clean clone of commit
 `861d4d5`, kept the slice and its ECO from release run 6 by the digest of
-their inputs and rebuilt the top:
+their inputs, rebuilt the top, signed off all four configurations, ran the
+own checks on both pairs of layouts and wrote the hand-off views; all 27 of
+its steps passed:
 
 | Level | Result | Release 1.0 |
 |---|---|---|
 | `hje_slice` | SIGNOFF PASS, 28 passed; setup +85.6 ps, hold +10.0 ps | setup +60.9 ps, hold +6.1 ps |
 | `hje_slice_eco` | SIGNOFF PASS, 29 passed; setup +78.9 ps, hold +9.5 ps, 1.91% of cells changed | SIGNOFF PASS, setup +39.1 ps |
 | `hje_top` | SIGNOFF OPEN, 27 passed, open only on its two 'tool:' rows; setup +10.2 ps, hold +9.8 ps | SIGNOFF OPEN on its 'tool:' rows; setup +28.7 ps, hold +9.4 ps |
-| `hje_top_eco` | TOP_ECO_RESULT | SIGNOFF OPEN on its 'tool:' rows |
+| `hje_top_eco` | SIGNOFF OPEN, 27 passed, open only on its two 'tool:' rows; setup +10.2 ps, hold +9.8 ps | SIGNOFF OPEN on its 'tool:' rows |
 
 The top's final stage needed one ECO round (460 hold cells), after which it
 read setup +20.8 ps, hold +9.8 ps and 21.4% of slew headroom with no router
@@ -372,6 +375,12 @@ is identical to release run 4's:
   `m_axis_result_tready` into the merge skid's clock gate, at +17.9 ps where
   the flow and a one-corner session with the flow's SDC read +38.7 ps; the rest
   of that gap has not been read.
+- Flat timing across both levels reads the top's setup at SS +1.6 ps before
+  the ECO and +0.3 ps after it (release run 7), where sign-off on the slice
+  views reads +10.2 ps. Both pass, but the flat margin is thin. The flat
+  report names no path for its worst setup, and its port budgets count from
+  the mean clock arrival over all registers, the slices' included; that path
+  has not been read.
 - The router holds a clock root net to its non-default rule's double spacing,
   and left such markers next to supply vias on run top-drivers-1, which a
   second round did not clear. Sign-off's routing check, which holds those nets
@@ -386,7 +395,8 @@ is identical to release run 4's:
   On run top-drivers-1 (run early-view-1) it read hold at those 1,059
   registers 7.0 ps worse to 0.2 ps better than flat timing, where the earlier
   views read 9 to 28 ps better, so the flow's extra hold uncertainty there is
-  1 ps. Release 1.1 is to measure it on the released top.
+  1 ps. On release run 7's top it read 7.3 ps worse to 0.1 ps better at
+  1,061 registers (median 0.4 ps worse), and it passed after the ECO too.
 - DRC ran on the deck's sampled windows (264 of the top's 1,320, 59 of the
   slice's 294; sign-off's default), and on two further draws of each ECO'd
   layout (run release-5); the windows outside those draws have not been

@@ -249,12 +249,14 @@ release-7, one ``make signoff`` in a clean clone through both levels.
        restitched chains, mean arrivals that no record holds, every input
        registered at its pin, and the planned sizes.
      - minor
-     - Both documents now follow release 1.0's records and the RTL as it is:
-       ``m_axis_result_tready``, ``s_axil_bready`` and ``s_axil_rready``
-       reach logic before a register, and the planned sizes are the measured
-       ones.
-     - not yet: outside their open items the integration notes still cite
-       run release-5's figures, not release-7's
+     - Both documents follow the records of the delivered layouts and the
+       RTL as it is: ``m_axis_result_tready``, ``s_axil_bready`` and
+       ``s_axil_rready`` reach logic before a register, and the planned
+       sizes are the measured ones.
+     - Run release-7's record, which gives every figure that the integration
+       notes cite for the top and the chains (each chain's length and
+       polarity, the mean clock arrival at SS, TT and FF, the three inputs'
+       slack); the slice's figures are run release-6's
    * - H6
      - The ECO's worst setup path, ``u_build.write_phase`` to a context's
        clock gate enable, lost 47 ps and the record did not say why.

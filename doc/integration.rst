@@ -9,13 +9,15 @@ resets, three AXI4-Stream ports, an AXI4-Lite port and eight scan chains. What
 the ports do is in the interface specification, and how the block is built is
 in the plan.
 
-Release 1.0 is run release-5, one ``make signoff`` through both levels before
-and after the ECO. It signs off the slice before and after the ECO, and leaves
-the top open only on two 'tool:' rows of sign-off, which reads each slice as
-its bounding box (Open items). Every figure below names the run record that
-gave it, and the table gives the layout behind each run. Any figure that involves a
-memory macro is an estimate, because all four macro views are typical-only (see
-Typical-only macro views).
+Release 1.1 is run release-7, one ``make signoff`` through both levels before
+and after the ECO, which kept the slice and its ECO from run release-6 by the
+digest of their inputs and built the top again. It signs off the slice before
+and after the ECO, and leaves the top open only on two 'tool:' rows of
+sign-off, which reads each slice as its bounding box (Open items). Every
+figure below names the run record that gave it, and the table gives the
+layout behind each run. Any figure that involves a memory macro is an
+estimate, because all four macro views are typical-only (see Typical-only
+macro views).
 
 .. list-table:: Layouts behind the figures
    :header-rows: 1
@@ -23,38 +25,19 @@ Typical-only macro views).
    * - Run
      - Layout
      - Judged by
-   * - top-routed-5
-     - the top built on the views of slice-routed-5, the slice before the new
-       clock trees
-     - whole sign-off with DRC and LVS, the project's own checks
-   * - top-routed-8
-     - run top-routed-5's routed database through the ECO round of commit
-       ``a6ea9fa``
-     - sign-off's slack, routing and clocks checks, flat timing
-   * - slice-routed-6, top-cts-9
-     - the slice with the new clock tree (the tree stage just before commit
-       ``db8068c``), and the top on its views up to the top's own tree
-     - slice sign-off (all but ``record``), the top's flow reports only
-   * - release-3
-     - both levels from a clean checkout by ``make signoff`` at commit
-       ``916ee9b``, on the new clock trees and chains
-     - both sign-off runs (the slice fails ``clocks`` on two pins, the top
-       ``routing`` on four markers and ``levels``), the project's own checks
-   * - release-4
-     - both levels from a clean checkout by ``make signoff`` at commit
-       ``5961fdb``, and the ECO stages of commit ``31e5764`` on its layouts
-     - ``SIGNOFF PASS hje_slice`` and ``hje_slice_eco``; the top fails
-       ``electrical`` on two pins, before and after the ECO; the project's own
-       checks
-   * - release-5
-     - both levels before and after the ECO from a clean checkout by one
-       ``make signoff`` (commit ``153a7f1``; the record says how it was
-       restarted once after the slice). Its slice is the signed-off slice of
-       release 1.0, with a final DEF that is release-4's line for line and the
-       same figures. The ECO'd slice's DEF is also release-4's.
-     - ``SIGNOFF PASS hje_slice`` and ``hje_slice_eco``, ``SIGNOFF OPEN
-       hje_top`` and ``hje_top_eco`` on their 'tool:' rows; the project's own
-       checks
+   * - release-6
+     - the slice and the ECO'd slice delivered, built by ``make signoff`` from
+       a clean clone (its top is not delivered)
+     - ``SIGNOFF PASS hje_slice`` and ``hje_slice_eco``
+   * - release-7
+     - the top and the ECO'd top delivered, built by ``make signoff`` from a
+       clean clone of commit ``861d4d5`` on the slices of release-6
+     - sign-off of all four configurations (``SIGNOFF PASS`` for both slices,
+       ``SIGNOFF OPEN`` on the 'tool:' rows for both tops), the project's own
+       checks, flat timing, the hand-off views and their SDC check
+   * - top-place-2
+     - an early top placement
+     - the place of the core reset synchronizer (Resets)
 
 Ports
 -----
@@ -123,11 +106,12 @@ Inside the block the tightest input is ``m_axis_result_tready``, with
 Those 438 ps hold logic as well as wire, because ``m_axis_result_tready`` is
 not registered at its pin. It reaches the load of the merge's output register,
 the loads of the merge skid and the enables of their clock gates through logic.
-This is the top's worst setup path in run release-5, which gives it +28.7 ps at
-SS into the skid's spill clock gate. ``s_axil_bready`` and ``s_axil_rready``
+This is the top's worst setup path in run release-7, where sign-off gives it
++10.2 ps at SS into the merge's output clock gate and the flow's SDC, like the
+hand-off SDC, +20.8 ps. ``s_axil_bready`` and ``s_axil_rready``
 likewise end a write or read response through the register port's handshake
-logic, with 1,876 − 845 − 30 = 1,001 ps from pin to register. No run record
-gives their slack.
+logic, with 1,876 − 845 − 30 = 1,001 ps from pin to register; the hand-off
+SDC check gives them +665.3 and +646.0 ps of setup at SS (run release-7).
 
 Clocks
 ------
@@ -161,11 +145,28 @@ beyond 30 ps at the pins is not covered. In scan shift both clocks run at
 ``clk`` runs from its pin up the spine to a root at the middle of the spine, in
 the channel between the slice rows (x 149.85, y 215.32 µm). ``clk_reg`` has its
 own tree from the pin beside it, and a delay at that pin brings its mean
-arrival to that of the spine's ``clk`` registers. Sign-off read the clock
-latency at SS as 553.0 ps and the skew as 82.3 ps (run release-5). The
-chip's tree should take the block as a sink with about that insertion delay,
-so that the chip's registers facing the ports are balanced to the block's mean
-arrival. No run record gives the mean arrival at FF for either clock.
+arrival to that of the spine's ``clk`` registers. Sign-off read the mean clock
+arrival at the registers that face each clock's ports (run release-7):
+
+.. list-table:: Mean clock arrival at the port registers
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk`` (529 registers)
+     - 494.8 ps
+     - 380.5 ps
+     - 319.0 ps
+   * - ``clk_reg`` (72 registers)
+     - 555.3 ps
+     - 413.4 ps
+     - 333.9 ps
+
+The clock skew at SS is 77.0 ps. The chip's tree should take the block as a
+sink with about that insertion delay at each corner, so that the chip's
+registers facing the ports are balanced to the block's mean arrival.
 
 Resets
 ------
@@ -211,7 +212,7 @@ Die and pins
 
 The die is 299.700 x 430.650 µm (129,066 µm²). Two slice columns stand either
 side of a 35.0 µm spine, and the lower and upper slices are separated by a
-9.6 µm channel, which the layout check reads in run release-5. The floorplan
+9.6 µm channel, which the layout check reads in run release-7. The floorplan
 stage puts the lower-left corners of ``u_slice0`` (south-west) and
 ``u_slice1`` (north-west) at (1.000, 1.000) and (1.000, 220.120) µm, placed
 MY, and those of ``u_slice2`` and ``u_slice3`` at (167.328, 1.000) and
@@ -250,7 +251,7 @@ on M8 and M9, so the chip should route no signal over the block.
 
 The slice is an L. Its bounding box is 131.328 x 209.520 µm, and the notch,
 58.752 x 92.880 µm, is cut from its north corner on the spine side (19.8% of the
-box, run slice-routed-2). The slice routes on M2 to M6, and its supply pins are
+box, run release-6's floorplan stage). The slice routes on M2 to M6, and its supply pins are
 its M6 straps. Its command, configuration, status, reset, scan and clock pins
 are on M4 along the spine edge below the notch, with ``clk`` at half the
 slice's height (about 104.8 µm). The result pins and ``res_credit`` are on M5
@@ -316,8 +317,8 @@ budget between the levels (the plan, IR drop).
      - 0.36%
      - 2.72%
 
-The drops are from the sign-off runs of run release-5, and the sums from its
-``make ir-sum-check``. Sign-off's power for the top is 339.0 mW at the typical
+The drops are from the sign-off runs of run release-7, and the sums from its
+``make ir-sum-check``. Sign-off's power for the top is 339.1 mW at the typical
 corner on the ``workload`` bench run, with each slice counted at its own
 54.0 mW (the same run). Both the power and the drops are estimates,
 because the macros' power is a fixed figure for each instance.
@@ -350,20 +351,48 @@ A ``DLLx1`` lockup latch on ``clk`` sits on the spine side of each slice scan
 pin that a chain enters or leaves, 32 in all, and holds the bit for half a
 cycle. The chains are stitched through the flops' ``QN`` outputs, so a chain
 may invert. Both levels stitch their chains again after the clock tree, leaf
-by leaf, and run release-3 was the first ``make signoff`` to do so.
+by leaf.
 
 ``make scan-shift-check`` traces each chain's length and polarity in the final
-netlists and simulates a shift through every chain. It passed on the restitched
-chains in runs release-3, release-4 and release-5, and on the ECO'd netlists in
-runs release-4 and release-5. In run release-5 each slice's four chains hold
-1,301, 1,301, 1,301 and 1,300 flops (1,304 in the ECO'd slice's first chain,
-with the three new registers), and the top's eight chains hold up to 4,912
-flops with 32 lockup latches. That record gives neither the length of each top
-chain nor any chain's polarity, and no run record gives the polarities. The
-last record with the length of every top chain is run top-routed-3's, from
-before the restitch (4,909 for chains 0 and 1, 3,607 to 3,609 for chains 2 to 6
-and 237 for chain 7). A test program must therefore take each chain's length
-and polarity from the shift check on the delivered netlists, which prints both.
+netlists and simulates a shift through every chain. In run release-7 it passed
+on both pairs of final netlists:
+
+.. list-table:: Scan chains of the delivered netlists (run release-7)
+   :header-rows: 1
+
+   * - Chain
+     - ``hje_top``
+     - ``hje_top_eco``
+   * - 0
+     - 4,905 flops, inverting
+     - 4,908 flops, not inverting
+   * - 1
+     - 4,910 flops, not inverting
+     - 4,913 flops, inverting
+   * - 2
+     - 3,611 flops, inverting
+     - the same
+   * - 3
+     - 3,615 flops, inverting
+     - the same
+   * - 4
+     - 3,614 flops, not inverting
+     - 3,620 flops, not inverting
+   * - 5
+     - 3,607 flops, inverting
+     - the same
+   * - 6
+     - 3,605 flops, inverting
+     - the same
+   * - 7
+     - 237 flops, inverting
+     - the same
+
+The counts are of flops; chains 0 and 1 also hold six lockup latches each and
+chains 2 to 6 four each. Each slice's chains hold 1,301, 1,301, 1,301 and
+1,300 flops, the first three inverting; the ECO'd slice's first chain holds
+1,304 and does not invert. A test program must take each chain's length and
+polarity from the shift check on the netlists it is given, which prints both.
 
 The shift SDC runs both clocks at 5,000 ps in phase with both test inputs at 1.
 The tester gives every port a quarter of the period, 1,250 ps of input or
@@ -429,14 +458,14 @@ The slice's timing views come from OpenSTA's ``write_timing_model``, with one
 arc per output from its latest path. The early view moves each clock-to-output
 arc to the output's earliest arrival, and both the top's flow and sign-off read
 it for hold at FF. ``make early-view-check`` compares the two at every top
-register that captures a slice output. On run top-drivers-1 (run
-early-view-1) the early view read hold at those 1,059 registers from 7.0 ps
-worse to 0.2 ps better than flat timing, 0.4 ps worse at the median. Flat timing of both netlists with their SPEF (``make
+register that captures a slice output. In run release-7 the early view read
+hold at those 1,061 registers from 7.3 ps worse to 0.1 ps better than flat
+timing, 0.4 ps worse at the median. Flat timing of both netlists with their SPEF (``make
 flat-timing-check``) therefore stays the measure of the paths across a slice
-edge. On run release-5 it passes at SS and FF in both modes, with setup
-+20.4 ps at SS and hold +6.1 ps at FF (inside a slice). The slices' outputs into
-spine registers keep +11.0 ps at FF against the 5 ps margin that flat timing
-holds there.
+edge. In run release-7 it passes at SS and FF in both modes, with setup
++1.6 ps at SS (+0.3 ps after the ECO) and hold +9.8 ps at FF, +10.4 ps inside
+a slice. The slices' outputs into spine registers keep +13.3 ps at FF against
+the 5 ps margin that flat timing holds there.
 
 The memory macros have LEF views only, so their 52 cells are empty in both GDS
 streams, and the chip must supply their layout.
@@ -466,16 +495,15 @@ views from ``build/hje_slice_eco/`` and ``build/hje_top_eco/`` under the same
 file names. The ECO must close in all four placed contexts and in flat timing.
 
 ``make eco-slice`` applies it to the routed slice, and ``make eco-top`` gives
-the top the ECO'd slice views and stream. In run release-5 the ECO adds 396
-cells and removes 24, none moved (1.71% of the slice's 24,559), and the slice
-signs off after it (``SIGNOFF PASS hje_slice_eco``). In flat timing the
-directory address path keeps +380.8 ps of setup at SS before the ECO and
-+112.7 ps after it, in each of the four placed contexts. The slice alone reads
-+380.8 ps before and +107.3 ps after (run release-4, whose two slice DEFs
-release-5's match line for line). The top's final stage on the ECO'd views ran
-one round for a net's slew (setup +31.6 ps, hold +10.2 ps after it), and the
-ECO'd top's sign-off is open only on its 'tool:' rows (setup +28.6 ps, hold
-+10.1 ps). The ECO brings its own set of views for both levels (Hand-off views
+the top the ECO'd slice views and stream. In run release-6 the ECO adds 445
+cells and removes 24, none moved (1.91% of the slice's 24,583), and the slice
+signs off after it (``SIGNOFF PASS hje_slice_eco``). The directory address
+path keeps +380.5 ps of setup at SS before the ECO and +85.1 ps after it in
+the slice alone. In flat timing (run release-7) it keeps +380.5 ps before and
++90.5 ps after, in each of the four placed contexts. The top's final stage on
+the ECO'd views needed no round (setup +20.8 ps, hold +9.8 ps), and the ECO'd
+top's sign-off is open only on its 'tool:' rows (setup +10.2 ps, hold +9.8 ps,
+run release-7). The ECO brings its own set of views for both levels (Hand-off views
 and corners).
 
 Typical-only macro views
@@ -490,7 +518,8 @@ Memories). The following rest on these views and are estimates:
 - every slack into or out of a macro at both levels, which the SDCs derate by
   10% each way in place of real slow and fast views
 - the hold repair at the register-file inputs, whose view asks about 50 ps of
-  hold at every corner (1,618 hold cells after the tree in run top-cts-9)
+  hold at every corner (727 hold cells end straight at their write data
+  inputs in the top of run release-7, and more sit further up those paths)
 - the power of both levels and the IR drop, which take a fixed power for each
   instance (3.0, 2.0, 1.2 and 0.9 mW in the order above)
 
@@ -516,7 +545,6 @@ Open items
   slew that the chip's logic brings to a slice input to the BUFx2 driver that
   the slice was timed with (430.0 ps at one input of the top in release run
   6, read after its first ECO round).
-- The top's mean clock arrival at FF is in no run record.
 - DRC ran on the deck's sampled windows (264 of the top's 1,320, 59 of the
   slice's 294), and on two further draws of each ECO'd layout, which pass
   (run release-5); the other windows have not been checked.

@@ -32,9 +32,9 @@ The design has two levels. The slice is hardened once and placed four times.
      - 17,200 each at synthesis
 
 The statement of work estimated 24,000 cells a slice and 14,000 at the top,
-about 110,000 in all. The design measures 17,226 cells a slice and 21,346 at
-the top at synthesis (runs contexts and top-place-2), and a slice has 20,919
-cells at global route (run release-5). Those sizes were estimates, so the plan
+about 110,000 in all. The delivered design measures 17,226 cells a slice and
+21,284 at the top at synthesis, and a slice has 20,943 cells routed, 24,583
+with taps (run release-7, on the slice of run release-6). Those sizes were estimates, so the plan
 takes the measured ones, and no function is cut or padded to meet them.
 ``u_slice0``
 (south-west) and ``u_slice1`` (north-west) are placed MY, and ``u_slice2``

@@ -170,8 +170,9 @@ checks, 31 minutes, most of it DRC and mutants): SIGNOFF OPEN, 27 passed.
 
 Sign-off of the ECO'd top (11 jobs, beside flat timing): SIGNOFF OPEN, 27
 passed, with the same slack, slew, port skew and IR drop as the top's, power
-339.3 mW, mutants 29 of 30 (a bit of the CRC's final inversion, which only
-renames the buckets) and 17 of 20 in control (the same three survivors), and
+339.3 mW, mutants 29 of 30 (in ``u_slice0``, a key bit inverted into the
+CRC step, which XORs every hashed bucket with one constant and so only renames
+the buckets) and 17 of 20 in control (the same three survivors), and
 the same two pending items failing.
 
 Flat timing across both levels (``make flat-timing-check``, before the ECO):
@@ -179,8 +180,10 @@ all four sessions pass; setup +1.6 ps at SS, hold +19.2 ps at SS and +9.8 ps
 at FF; the ``clk_reg`` to ``clk`` crossing +47.6 ps of setup at SS and the
 ``clk`` to ``clk_reg`` crossing +35.2 ps of hold; hold from the slices'
 outputs into spine registers +23.0 ps at worst at SS and +13.3 ps at FF.
-After the ECO (``make flat-timing-check`` on the ECO'd pair) setup reads
-+0.3 ps at SS and hold +9.8 ps at FF. Flat setup is 8.6 to 9.9 ps below what
+Hold inside each slice reads +10.4 ps at FF, and the directory address path
++380.5 ps of setup at SS in each slice. After the ECO (``make
+flat-timing-check`` on the ECO'd pair) setup reads +0.3 ps at SS, hold
++9.8 ps at FF, and the directory address path +90.5 ps in each slice. Flat setup is 8.6 to 9.9 ps below what
 sign-off reads on the views; the report names no path for its worst setup,
 and its port budgets count from the mean arrival over all registers, the
 slices' included (505.2 ps at SS). ``make
@@ -191,6 +194,72 @@ worse), and none more than 1.0 ps better.
 Own checks on the final tops, before and after the ECO: scan shift,
 four-state reset, clock gate, outline and its faults, and ``make
 layout-checks`` (slice pins, the top's pin groups, the summed IR drop) pass.
+The layout checks' figures on the slice and the top (the ECO'd pair's in
+brackets):
+
+- SLVT share: slice 11.3% (11.8%), top 7.1% (7.1%), chip 10.2% (10.6%).
+- Slice utilization: 52.9%, 24,583 cells with taps and 3,755.6 µm² of them,
+  over the L core less the macros (53.2%, 25,004 cells).
+- Channels between the slices 9.6 µm; the spine runs from 132.35 to
+  167.35 µm and each slice abuts it.
+- IR drop summed over both levels: 2.60% (VDD) and 2.72% (VSS).
+
+``make scan-shift-check`` traced and shifted every chain of both pairs of
+final netlists (flops, and whether the chain inverts):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - ``hje_top``
+     - ``hje_top_eco``
+   * - 0
+     - 4,905, inverting
+     - 4,908, not inverting
+   * - 1
+     - 4,910, not inverting
+     - 4,913, inverting
+   * - 2
+     - 3,611, inverting
+     - the same
+   * - 3
+     - 3,615, inverting
+     - the same
+   * - 4
+     - 3,614, not inverting
+     - 3,620, not inverting
+   * - 5
+     - 3,607, inverting
+     - the same
+   * - 6
+     - 3,605, inverting
+     - the same
+   * - 7 (``clk_reg``)
+     - 237, inverting
+     - the same
+
+Each slice's chains hold 1,301, 1,301, 1,301 and 1,300 flops, the first
+three inverting (1,304 and not inverting for the ECO'd slice's first chain).
+The top's chains 0 and 1 hold 6 lockup latches each and chains 2 to 6 hold 4,
+32 in all.
+
+Sign-off's mean clock arrival at the registers that face each clock's ports:
+``clk`` 494.8, 380.5 and 319.0 ps at SS, TT and FF (529 registers), ``clk_reg``
+555.3, 413.4 and 333.9 ps (72 registers); clock skew 77.0 ps at SS. The
+hand-off SDC check (``make views-sdc-check``) reads setup slack at SS of
++20.8 ps at ``m_axis_result_tready``, +665.3 ps at ``s_axil_bready`` and
++646.0 ps at ``s_axil_rready``, and hold at FF of +25.2, +25.2 and +22.5 ps.
+
+The ECO'd slice kept from release run 6: its apply report gives 445 cells
+added, 24 removed and none moved of 24,583 standard cells (1.91%), with the
+directory address at +380.5 ps of setup at SS before, and its final report
++85.1 ps after; sign-off reads its worst clock pin slew at TT as 48.0 ps
+(``u_build.clear_address[0]``), against 34.1 ps in the slice.
+
+Sign-off's figures of the slice: 17,226 cells at synthesis, 20,943 placed
+without taps, 3,649.5 µm² of them; of the top: 21,284 at synthesis and
+31,240 placed. Coverage: slice 100% of lines and branches, top 100% of lines
+and 99.5% of branches (221 of 222).
 
 Records, and what was not run
 -----------------------------
@@ -203,5 +272,34 @@ The second sequence ended at 19:53 UTC with all of its 27 steps passed,
 the hand-off views of all four layouts (``make views`` and ``make views-eco``)
 and the standalone view SDCs' check and its faults among them. ``make
 drc-seeds``, the two further DRC draws on each ECO'd layout, was not run, so
-DRC covers the deck's sampled windows only (264 of the top's 1,320). The top's
-hold cells were not split by class in this run.
+DRC covers the deck's sampled windows only (264 of the top's 1,320).
+
+Read afterwards on the run's databases
+--------------------------------------
+
+``make hold-cells-report``, on the build folder of this run (the slice's
+stages from release run 6), counts the instances that hold repair named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - After the tree
+     - After global route
+     - Final
+     - By the load that ends each chain, final
+   * - ``hje_slice``
+     - 839
+     - 2,381
+     - 2,392
+     - 1,574 scan inputs (4 of them from input ports), 3 SRAM inputs, 815
+       other inputs (150 from input ports)
+   * - ``hje_top``
+     - 3,823
+     - 5,637
+     - 6,097
+     - 1,621 scan inputs, 727 register file write data inputs, 3,749 other
+       inputs (298 from input ports)
+
+At the top, one of the 3,823 after the tree is a BUFx2 (``hold6081``); the
+tree stage's own count, of the kit's hold buffer cells, is 3,822.

@@ -155,3 +155,11 @@ outline-check-faults:
 	else \
 	  echo "fault cell_in_body: missed, $$cell is not named, see $(LAYOUTCHECK_BUILD)/cell_in_body.log"; exit 1; \
 	fi
+
+# Hold cells of one level by stage, and on its final database by the load that
+# ends each chain (a report, not a check)
+HOLD_LEVEL ?= hje_top
+.PHONY: hold-cells-report
+hold-cells-report:
+	HOLD_DBS="$(foreach stage,cts global_route final,build/$(HOLD_LEVEL)/$(stage).odb)" \
+	  $(LAYOUT_OPENROAD) scripts/layout/hold_cells.tcl

@@ -20,17 +20,12 @@ keeps each slice's result FIFO in the slice's notch, 52 macros in all.
 
 Release 1.1 is run release-7, with its figures from commit `861d4d5`. It
 changes the top's RTL in one place, the flow, the constraints and the
-hand-off. Release 1.0 below is the previous release, and its top still has
-the ingress fault that 1.1 mends.
+hand-off; release 1.0 below is the previous release.
 
-- The ingress now opens batches in the order in which their first transfers
-  are accepted at the ports, the build batch first on a shared edge (commit
-  `0ee08fe`). Before, with no batch open it gave the build port every pick, so
-  a build batch offered after a probe batch's first transfer could open ahead
-  of it, and a source that held that build batch until the probe's
-  end-of-batch waited for good. The top bench's `ingress` run shows it, and
-  its scoreboard checks the order in every run. The slice's RTL and netlist
-  do not change.
+- The ingress opens batches in the order in which their first transfers are
+  accepted at the ports, the build batch first on a shared edge (interface
+  specification, Streams; commit `0ee08fe`). The slice's RTL and
+  netlist do not change.
 - The top's final stages and `make top-outline-check` run `check_placement`
   with the slices read as cover cells, and the pending list names only the two
   sign-off items that read a slice as its bounding box.
@@ -81,18 +76,12 @@ of it, 21.8 ps in release 1.0) and 1.91% of its cells changed.
 
 ## Release 1.0
 
-Release 1.0 is run release-5 (its record is in `runs/`): `make
-signoff` in a clean clone and a build folder of its own, which built both
-levels to GDS before and after the ECO, signed off all four configurations
-with `--record` (`runs/signoff.csv`), ran the project's own checks on both
-pairs of layouts and wrote the hand-off views. Its figures come from commit
-`153a7f1`. The sequence started on commit `5f2642b` and was stopped once the
-slice had its views, to give the sign-off runs beside the ECO their own
-thread shares (commit `5c6c1fb`). It started again in the same build folder,
-which kept every slice stage by the digest of its inputs. Before the top's
-sign-off the clone was brought to `153a7f1`, which only drops the top's
-electrical rows from the pending list, since the top's final stage read its
-worst slew 9.6% inside the limit.
+Release 1.0 is run release-5 (its record, in `runs/`, tells how the run
+went): `make signoff` in a clean clone, which built both levels to GDS
+before and after the ECO, signed off all four configurations, ran the
+project's own checks on both pairs of layouts and wrote the hand-off views.
+Its figures come from commit `153a7f1`, and `runs/signoff.csv` now holds
+release 1.1's.
 
 | Configuration | Verdict | Open |
 |---|---|---|
@@ -144,36 +133,37 @@ assertions of five slice modules now arm only after a full-length reset. They
 touch simulation only, and the synthesized slice netlist is unchanged byte for
 byte. From here an RTL change needs a reason from a report, a review or a
 failing test, named in its commit. The ingress's batch order (commit `0ee08fe`)
-is the first such change after release 1.0, called for by a top bench case that
-the old ingress failed. Coverage runs in CI at both levels.
+is the one such change after release 1.0. Coverage runs in CI at both levels.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`).
-Timing is at SS and FF with 5% OCV, 10% on the typical-only macro views and
-30 ps of setup uncertainty. Figures are from extraction of the routed levels
-and their sign-off runs. Anything that touches an SRAM rests
-on typical-only views and is an estimate.
+The layouts delivered are the slice of release run 6, which release run 7
+kept by the digest of its inputs, and the top of release run 7. Every figure
+below is measured on them, in release run 7's sign-off runs and own checks
+unless the last column names another run (records in `runs/`). Timing is at
+SS and FF with 5% OCV, 10% on the typical-only macro views and 30 ps of setup
+uncertainty, on extraction of the routed levels. Anything that touches an
+SRAM rests on typical-only views and is an estimate.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.066 GHz (0.938 ns) at SS | slice: setup +85.6 ps, hold +10.0 ps (FF); top after its ECO round: setup +10.2 ps, hold +9.8 ps (FF); sign-off's slack check at both levels | release-7 (the slice layout kept from release-6) |
-| Probe rate, one-entry chains, all slots passing, keys of any fold | 95 per 100 cycles or more | 100 with keys spread over the four slices; no bench run measures keys of one fold | top bench, run `test=workload` |
-| Chain step rate with four or more ready contexts | 95 per 100 cycles or more | 100 | slice bench, run `test=chain_step` |
-| Probe latency, one-entry chain | 11 cycles at most | 9 | slice bench, run `test=latency` |
-| Slice size | about 24,000 cells | 17,226 at synthesis (`NUM_CONTEXTS` 12), 20,919 routed with buffers, 24,559 with taps | contexts, release-5 |
-| Top size | about 14,000 cells | 21,346 at synthesis, 30,545 routed | top-place-2, release-5 |
-| Slice utilization | 53% | 52.9% (cells 3,752 um2 with taps), 3,646 um2 of cells routed | release-5 |
-| Slice outline | L, box 1.6 times taller than wide, notch about a fifth | 131.3 x 209.5 um, notch 58.8 x 92.9 um (19.8%) | slice-routed-2 |
-| Top die and channels | channels at most 10 um | 299.7 x 430.7 um, channel 9.6 um, spine 35.0 um | release-5 |
-| SLVT share | 32% of cells at most | slice 11.3%, top 7.3%, chip 10.2%, routed | release-5 |
-| Static IR drop | 3% per rail, 0.5% of it the slice's | slice 0.34% (VDD), 0.36% (VSS); top 2.26% (VDD), 2.36% (VSS); summed 2.60% and 2.72% | release-5, and release-7 for the top |
-| Routing, DRC, LVS | clean | slice routing and LVS clean, DRC clean on the deck's 59 sampled windows of 294; top routing and LVS clean, DRC clean on 264 of 1,320 windows | release-5 |
-| Electrical limits | Liberty's | both pass; worst slew at SS 255.5 ps in the slice and 251.4 ps at the top, against 320 ps | release-7 (the slice layout kept from release-6) |
-| Mutants caught | 85% of 30, 70% of 20 in control | slice 29 of 30 and 20 of 20; top 30 of 30 and 17 of 20 | release-7 sign-off runs |
-| Coverage | 90% of lines and branches | slice 100% and 100%, top 100% and 99.5% | release-5 sign-off runs |
-| Scan shift, four-state reset | every chain shifts, no unknown control output | both pass on both final netlists, before and after the ECO | release-5 |
-| Flat timing, port skew at the top | see the specification | all four sessions (func and shift, SS and FF) pass; setup +20.4 ps at SS; hold +6.1 ps at FF inside a slice, +11.0 ps from the slices' outputs into spine registers against the 5 ps crossing margin; port skew 26.7 ps on clk (limit 46.9) | release-5, `make flat-timing-check`, sign-off |
+| Core clock | 1.066 GHz (0.938 ns) at SS | slice: setup +85.6 ps, hold +10.0 ps (FF); top after its ECO round: setup +10.2 ps, hold +9.8 ps (FF); sign-off's slack check at both levels | release-7 |
+| Probe rate, one-entry chains, all slots passing, keys of any fold | 95 per 100 cycles or more | 100 with keys spread over the four slices; no bench run measures keys of one fold | release-7, top sign-off's bench, run `test=workload` |
+| Chain step rate with four or more ready contexts | 95 per 100 cycles or more | 100 | release-7, slice sign-off's bench, run `test=chain_step` |
+| Probe latency, one-entry chain | 11 cycles at most | 9 | release-7, slice sign-off's bench, run `test=latency` |
+| Slice size | about 24,000 cells | 17,226 at synthesis (`NUM_CONTEXTS` 12), 20,943 routed with buffers, 24,583 with taps | release-7, sign-off and `make utilization-check` |
+| Top size | about 14,000 cells | 21,284 at synthesis, 31,240 routed | release-7, sign-off |
+| Slice utilization | 53% | 52.9% (24,583 cells with taps, 3,755.6 um2, over the L core less the macros); 3,649.5 um2 of cells without taps | release-7, `make utilization-check` and sign-off |
+| Slice outline | L, box 1.6 times taller than wide, notch about a fifth | 131.3 x 209.5 um, notch 58.8 x 92.9 um (19.8%) | release-6, the slice's floorplan stage |
+| Top die and channels | channels at most 10 um | 299.7 x 430.7 um, channels 9.6 um, spine 35.0 um with the slices abutting it | release-7, sign-off and `make channel-check` |
+| SLVT share | 32% of cells at most | slice 11.3%, top 7.1%, chip 10.2%, routed | release-7, `make slvt-check` |
+| Static IR drop | 3% per rail, 0.5% of it the slice's | slice 0.34% (VDD), 0.36% (VSS); top 2.26% (VDD), 2.36% (VSS); summed 2.60% and 2.72% | release-7, sign-off and `make ir-sum-check` |
+| Routing, DRC, LVS | clean | routing and LVS clean at both levels; DRC clean on the deck's sampled windows (the slice's 59 of 294, the top's 264 of 1,320), the other windows not checked | release-7 |
+| Electrical limits | Liberty's | both pass; worst slew at SS 255.5 ps in the slice and 251.4 ps at the top, against 320 ps | release-7 |
+| Mutants caught | 85% of 30, 70% of 20 in control | slice 29 of 30 and 20 of 20; top 30 of 30 and 17 of 20 | release-7 |
+| Coverage | 90% of lines and branches | slice 100% and 100%, top 100% and 99.5% | release-7 |
+| Scan shift, four-state reset | every chain shifts, no unknown control output | both pass on both final netlists, before and after the ECO | release-7 |
+| Flat timing, port skew at the top | see the specification | all four sessions (func and shift, SS and FF) pass; setup +1.6 ps at SS (+0.3 ps after the ECO); hold +9.8 ps at FF, +10.4 ps inside a slice and +13.3 ps from the slices' outputs into spine registers against the 5 ps crossing margin; port skew 31.7 ps on clk (limit 46.9) | release-7, `make flat-timing-check` and sign-off |
 
 ## Using it
 
@@ -266,6 +256,10 @@ written by `scripts/view_sdc.tcl` from the final database) in `build/views/LEVEL
 commit, the run and each file's SHA-256. The kit's extraction rules have one
 corner, so one SPEF serves both timing corners.
 
+`make hold-cells-report HOLD_LEVEL=hje_slice` (or `hje_top`) is a report,
+not a check: the hold cells of the level's tree, global route and final
+databases, and on the final one each chain of them by the load that ends it.
+
 In run release-5, `make signoff THREADS=10 TOP_THREADS=12
 SLICE_SIGNOFF_THREADS=3 ECO_THREADS=3 ECO_TOP_THREADS=4` took 63 minutes for
 the slice to its views (first start), then 214 minutes for the rest (second
@@ -301,27 +295,27 @@ writes the extraction, stream and views. The frozen table's `except` names and
 the goal's cell count follow the start database: `make eco-frozen-write` writes
 them from the ECO's apply report, and `make eco-frozen-check` (a step of `make
 signoff`) fails when they differ, as it did with release run 3's names on
-release run 4's slice. The committed list follows the slice that release runs
-4 and 5 built with THREADS=10 (the check passed in release run 5); a slice
-built otherwise may need it written again. `make
+release run 4's slice. The committed list follows the slice of release run 6,
+built at the Makefile's pinned thread counts (the check passed in release runs
+6 and 7); a slice built otherwise may need it written again. `make
 eco-top` (`flow/hje_top_eco.mk`) takes the top's netlist (`eco-top-synth`
 stops if a patch changes RTL that the top reads), runs the top's final stage on
 a copy of its final database with the ECO'd slice views, and writes its GDS and
 views.
 
-In run release-5, whose ECO'd slice
-is identical to release run 4's:
+On the delivered layouts (the slice's ECO of release run 6, kept by release
+run 7, and the ECO'd top of release run 7):
 
 | Figure | Before the ECO | After the ECO |
 |---|---|---|
-| slice standard cells | 24,559 | 396 added, 24 removed, 0 moved (1.71%, limit 3%) |
-| directory address setup slack at SS, slice alone | +380.8 ps | +107.3 ps |
-| the same in u_slice0 to u_slice3, flat | +380.8 ps in each | +112.7 ps in each |
-| slice setup and hold (sign-off) | +60.9 and +6.1 ps | +39.1 and +7.2 ps |
-| slice worst clock pin slew at TT | 34.1 ps | 50.1 ps (the new `u_program.shadow_hash`) |
-| slice sign-off | `SIGNOFF PASS hje_slice` | `SIGNOFF PASS hje_slice_eco` (frozen, equiv, goals pass) |
-| top setup and hold (flow) | +31.2 and +9.4 ps | +31.6 and +10.2 ps, after a round for one net's slew |
-| top sign-off | `SIGNOFF OPEN hje_top` ('tool:' rows), 26 passed | `SIGNOFF OPEN hje_top_eco` ('tool:' rows), 26 passed |
+| slice standard cells | 24,583 | 445 added, 24 removed, 0 moved (1.91%, limit 3%) |
+| directory address setup slack at SS, slice alone | +380.5 ps | +85.1 ps |
+| the same in u_slice0 to u_slice3, flat | +380.5 ps in each | +90.5 ps in each |
+| slice setup and hold (sign-off) | +85.6 and +10.0 ps | +78.9 and +9.5 ps |
+| slice worst clock pin slew at TT | 34.1 ps | 48.0 ps (`u_build.clear_address[0]`) |
+| slice sign-off | `SIGNOFF PASS hje_slice`, 28 passed | `SIGNOFF PASS hje_slice_eco`, 29 passed (frozen, equiv, goals pass) |
+| top setup and hold (flow) | +20.8 and +9.8 ps | +20.8 and +9.8 ps, no round needed |
+| top sign-off | `SIGNOFF OPEN hje_top` ('tool:' rows), 27 passed | `SIGNOFF OPEN hje_top_eco` ('tool:' rows), 27 passed |
 
 ## Where things are
 
@@ -365,16 +359,14 @@ is identical to release run 4's:
   assumes at its ports. Flat timing (`make flat-timing-check`) times those
   paths through the slice's netlist with the real slews; no check compares
   the slews themselves with the slice's assumption.
-- Release 1.0's slew margins are thin (top 9.6% inside the limit after its
-  ECO round, slice 6.8%). The slice of release run 6 reads 20.2% after its
-  round and signs off with a worst slew of 255.5 ps.
 - The flow's final stages load the slow and fast corners in one session, and
   with both loaded `at_mean_arrival` picks another reference register for the
   port budgets than sign-off's one-corner sessions (3.8 to 7 ps apart on the
-  slice). On run top-drivers-1 sign-off read the top's worst setup path,
-  `m_axis_result_tready` into the merge skid's clock gate, at +17.9 ps where
-  the flow and a one-corner session with the flow's SDC read +38.7 ps; the rest
-  of that gap has not been read.
+  slice). The top's worst setup path at sign-off, `m_axis_result_tready` into
+  the merge's output clock gate, reads +10.2 ps at sign-off and +20.8 ps in
+  the flow on release run 7's top. On run top-drivers-1 sign-off read it at
+  +17.9 ps where the flow and a one-corner session with the flow's SDC read
+  +38.7 ps; the rest of that gap has not been read.
 - Flat timing across both levels reads the top's setup at SS +1.6 ps before
   the ECO and +0.3 ps after it (release run 7), where sign-off on the slice
   views reads +10.2 ps. Both pass, but the flat margin is thin. The flat
@@ -401,9 +393,9 @@ is identical to release run 4's:
   slice's 294; sign-off's default), and on two further draws of each ECO'd
   layout (run release-5); the windows outside those draws have not been
   checked.
-- The top's final stage with its ECO round took 33 minutes on 12 threads in
-  release run 5, and 37 minutes on 4 threads for the ECO'd top's round of one
-  net, because the router's first pass visits every tile of the die however
+- The top's final stage with its ECO round of 460 hold cells took 51.7
+  minutes on 12 threads in release run 7, and a round of one net took 37
+  minutes on 4 threads in release run 5 (the ECO'd top then), because the router's first pass visits every tile of the die however
   small the patch: its incremental
   mode routes only the nets without wires but sets up every tile in pass 0, and
   it has no option to bound that pass to a region (read in the router's source
@@ -421,16 +413,16 @@ is identical to release run 4's:
   pass over the die. The round's incremental global
   route ends congested (`-allow_congestion`); without that it stopped with
   GRT-0232.
-- Hold repair still adds cells. In release run 5 the slice has 2,381 (839
-  after the tree, the rest at global route, where the margin is 15 ps), of
-  which 1,565 on scan inputs and 633 at the ports, whose input budgets leave no
-  hold margin. The top has 5,137 (3,623 after the tree, 1,294 at global route
-  and 220 in the ECO round),
-  72% of run top-routed-5's, short of the half aimed at: 1,796 are at the
-  register files' inputs, which the macro's typical-only view holds to about
-  50 ps of hold at every corner, and 1,231 on scan inputs. The top's global
-  route took 39 minutes in release run 5, most of it in hold repair and its
-  incremental routes.
+- Hold repair still adds cells (`make hold-cells-report`, on the delivered
+  layouts). The slice of release run 6 has 2,392: 839 after the tree, 1,542
+  at global route, where the margin is 15 ps, and 11 in the final stage's ECO
+  round. By the load that ends each chain, 1,574 end at scan inputs, and
+  154 start at input ports, whose input budgets leave no hold margin. The top of
+  release run 7 has 6,097: 3,823 after the tree, 1,814 at global route and
+  460 in the ECO round. 1,621 end at scan inputs, 727 at a register
+  file's write data input (the macro's typical-only view asks about 50 ps of
+  hold there at every corner; chains that end at a gate further up those
+  paths count as other inputs) and 298 start at input ports.
 - Surviving mutants: in the slice, a clock gate's test enable stuck at 1 (slot
   7's operand registers then also load in cycles without a valid pair, whose
   slot results no output uses, so only power differs); at the top, one bit of a
@@ -464,24 +456,25 @@ is identical to release run 4's:
   of an earlier submitted build batch only through back-pressure at the build
   port. The order on a shared edge rests on the drivers reporting the build
   port first. The "gave no pair" check has not been seen to fail.
-- The top is 21,346 cells at synthesis against its 14,000 estimate, mostly
-  flops of the skids, prefetch buffers and per-slice registers.
+- The top is 21,284 cells at synthesis (release run 7) against its 14,000
+  estimate, mostly flops of the skids, prefetch buffers and per-slice
+  registers.
 - The scan-shift and four-state simulations are zero-delay, and the four-state
   run covers both resets together only.
 - The ECO stage mends hold on its new cells with a loop of its own, because
   `repair_timing -hold` stops (RSZ-3009) on the held cells around them, and
   estimates the nets that gained pins with `est::estimate_parasitic_net`, an
-  internal OpenROAD command. Its apply step took 77 minutes at 3 threads in
-  release run 5 (93 in release run 4), most of it in the router, since the
-  router's first passes sweep the whole die. Its
-  new `u_program.shadow_hash` register reads 50.1 ps of clock slew at TT
-  (limit 60 ps), against 34.1 ps before the ECO.
+  internal OpenROAD command. Its apply step took 88 minutes at 3 threads in
+  release run 6, most of it in the router, since the router's first passes
+  sweep the whole die. The ECO'd slice's worst clock pin slew at TT is
+  48.0 ps (`u_build.clear_address[0]`, limit 60 ps), against 34.1 ps before
+  the ECO.
 - Surviving mutant of the patched slice: a bit of the CRC stuck at 0 XORs
   every hashed bucket with one constant (bit 4 of the final inversion in
-  release runs 4 and 5), which only renames the buckets, so no port can show
+  release runs 4 to 6), which only renames the buckets, so no port can show
   it; a wrong initial value or a missing final XOR would be of the same kind.
-  The patched top's sign-off in release run 4 drew one more of that kind
-  (an inverted key bit into the CRC step) and one real miss of its bench:
+  The patched top's sign-off drew one more of that kind in release runs 4
+  and 7 (a key bit inverted into the CRC step) and one real miss of its bench:
   `u_slice1.u_program.shadow_hash` loading from the configuration data in
   every cycle instead of on writes of word 0. The `tables` run's hash phase
   now builds chains in all four slices and gives every slot word the opposite

@@ -464,7 +464,11 @@ timing, 0.4 ps worse at the median. Flat timing of both netlists with their SPEF
 flat-timing-check``) therefore stays the measure of the paths across a slice
 edge. In run release-7 it passes at SS and FF in both modes, with setup
 +1.6 ps at SS (+0.3 ps after the ECO) and hold +9.8 ps at FF, +10.4 ps inside
-a slice. The slices' outputs into spine registers keep +13.3 ps at FF against
+a slice. Its worst setup path is ``m_axis_result_tready`` into the merge's
+output clock gate, whose budget flat timing counts from a slice register's
+clock pin where sign-off counts from a spine register's, so flat timing reads
+it 8.6 ps lower; every path that a register launches keeps +47.6 ps or more
+at SS. The slices' outputs into spine registers keep +13.3 ps at FF against
 the 5 ps margin that flat timing holds there.
 
 The memory macros have LEF views only, so their 52 cells are empty in both GDS

@@ -303,3 +303,19 @@ stages from release run 6), counts the instances that hold repair named:
 
 At the top, one of the 3,823 after the tree is a BUFx2 (``hold6081``); the
 tree stage's own count, of the kit's hold buffer cells, is 3,822.
+
+``make flat-timing-check``, which now names the whole chip's worst setup and
+hold path and writes both in full, read again on this run's sign-off outputs
+in func at SS, before and after the ECO: setup
++1.6 ps and +0.3 ps, both from ``m_axis_result_tready`` to
+``u_merge.u_out_gate.u_icg/ENA``, the path that sign-off reads at +10.2 ps;
+hold at SS +19.2 ps both, ``slice_reset_n_q[3]`` into a scan input of
+``u_north_pipe2``. The input's budget counts from
+``u_slice2/u_walker.entry_context[11]/CLK``, reached at 538.1 ps at SS, the
+pin that the SDC's mean arrival picks among all registers flat; sign-off's
+sessions take ``u_ingress.u_build_skid.spill_tuple_q[50]/CLK``. A session of
+its own on the same inputs (func, SS, before the ECO) read the worst setup
+path that a register launches at +47.6 ps (``u_axil_regs.committed_program[26]``
+to ``u_program_transfer.pending_q``, the ``clk_reg`` to ``clk`` crossing), the
+worst from an input port at +1.6 ps (the path above) and the worst into an
+output port at +173.5 ps.

@@ -179,15 +179,45 @@ line [expr {[llength $unclocked] ? "FAIL" : "PASS"}] clocks \
   "[llength $unclocked] register clock pins without both clock edges[expr {[llength $unclocked] ? ": [join [lrange $unclocked 0 4] {, }]" : ""}]"
 
 # whole chip
+#
+# The worst path of each check is named on its line and written in full to the paths
+# file, whose first two sections they are.
+set path_file $out/$mode.$corner.paths
+close [open $path_file w]
+
+proc worst_path {min_max} {
+  global path_file
+  set ends [find_timing_paths -path_delay $min_max -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+  if {![llength $ends]} {
+    error "no path"
+  }
+  set worst [lindex $ends 0]
+  foreach end $ends {
+    if {[$end slack] < [$worst slack]} {
+      set worst $end
+    }
+  }
+  # The path objects do not outlive the report, so the names are taken first.
+  set endpoint [get_property $worst endpoint]
+  set named "[full_name [get_property $worst startpoint]] to [full_name $endpoint]"
+  set file [open $path_file a]
+  puts $file "# [expr {$min_max eq "max" ? "setup" : "hold"}]"
+  close $file
+  report_checks -path_delay $min_max -format full_clock_expanded -fields {cap slew fanout} -digits 1 \
+    -to $endpoint >> $path_file
+  return $named
+}
 
 step slack {
   set setup_worst [sta::worst_slack_cmd max]
   set setup_total [sta::total_negative_slack_cmd max]
   set hold_worst [sta::worst_slack_cmd min]
   set hold_total [sta::total_negative_slack_cmd min]
+  set setup_path [worst_path max]
+  set hold_path [worst_path min]
 }
-line [expr {$setup_worst >= 0 ? "PASS" : "FAIL"}] setup "WNS [ps $setup_worst] ps, TNS [ps $setup_total] ps"
-line [expr {$hold_worst >= 0 ? "PASS" : "FAIL"}] hold "WNS [ps $hold_worst] ps, TNS [ps $hold_total] ps"
+line [expr {$setup_worst >= 0 ? "PASS" : "FAIL"}] setup "WNS [ps $setup_worst] ps, TNS [ps $setup_total] ps, $setup_path"
+line [expr {$hold_worst >= 0 ? "PASS" : "FAIL"}] hold "WNS [ps $hold_worst] ps, TNS [ps $hold_total] ps, $hold_path"
 
 # slice boundaries
 #
@@ -195,8 +225,6 @@ line [expr {$hold_worst >= 0 ? "PASS" : "FAIL"}] hold "WNS [ps $hold_worst] ps, 
 # spine through its outputs, and inside from its registers to its registers. The clock
 # pin is left out, since no data path passes it.
 set crossing_hold_margin 5e-12
-set path_file $out/$mode.$corner.paths
-close [open $path_file w]
 
 proc judge_path {name min_max margin args} {
   global path_file

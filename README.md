@@ -238,7 +238,7 @@ slice's. The own checks are:
 | `scan-shift-check` | a pattern shifts through every chain of both final netlists |
 | `four-state-check` | no control output is unknown after reset, in Icarus from an all-X start |
 | `clock-gate-check` | the slice testbench's runs on the RTL, with a monitor on every clock gate that fails a pulse while its enable and `scan_en` are low |
-| `flat-timing-check` | both netlists and parasitics timed flat in sta, SS and FF, func and shift, with the setup path into each slice's directory address and the worst setup and hold path each way between `clk` and `clk_reg` |
+| `flat-timing-check` | both netlists and parasitics timed flat in sta, SS and FF, func and shift, with the whole chip's worst setup and hold path, the setup path into each slice's directory address and the worst setup and hold path each way between `clk` and `clk_reg`, each named and written in full |
 | `slvt-check`, `utilization-check`, `channel-check`, `pin-side-check`, `ir-sum-check` | SLVT share, L utilization, channels between slices, pin sides and the two levels' IR drops summed |
 | `top-outline-check` | no top instance over a slice's L body, and `check_placement` clean with the slices read as cover cells (cells on rows and sites, no overlap between cells or with a FIFO macro); `top-outline-check-faults` plants a cell on another cell and one on a FIFO macro, and both must fail |
 | `bump-sources-check` | the top's bump feed points in its sign-off configuration match `scripts/bump_sources.py` (also in CI) |
@@ -369,10 +369,17 @@ run 7, and the ECO'd top of release run 7):
   +38.7 ps; the rest of that gap has not been read.
 - Flat timing across both levels reads the top's setup at SS +1.6 ps before
   the ECO and +0.3 ps after it (release run 7), where sign-off on the slice
-  views reads +10.2 ps. Both pass, but the flat margin is thin. The flat
-  report names no path for its worst setup, and its port budgets count from
-  the mean clock arrival over all registers, the slices' included; that path
-  has not been read.
+  views reads +10.2 ps. Its worst path is sign-off's too,
+  `m_axis_result_tready` into the merge's output clock gate. Flat timing
+  counts that input's budget from the clock pin that the SDC's mean arrival
+  picks among all registers, the slices' included
+  (`u_slice2/u_walker.entry_context[11]`, reached at 538.1 ps at SS), where
+  sign-off's sessions pick a spine register
+  (`u_ingress.u_build_skid.spill_tuple_q[50]`), so the same path reads 8.6 ps
+  less. Every path that a register launches keeps +47.6 ps or more at SS
+  flat (the `clk_reg` to `clk` crossing), read on release run 7's pair before
+  the ECO in a session of its own. Both pass, but the flat margin at that
+  input is thin.
 - The router holds a clock root net to its non-default rule's double spacing,
   and left such markers next to supply vias on run top-drivers-1, which a
   second round did not clear. Sign-off's routing check, which holds those nets

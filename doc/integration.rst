@@ -551,7 +551,7 @@ Open items
   6, read after its first ECO round).
 - DRC ran on the deck's sampled windows (264 of the top's 1,320, 59 of the
   slice's 294), and on two further draws of each ECO'd layout, which pass
-  (run release-5); the other windows have not been checked.
+  (run release-7); the other windows have not been checked.
 - The macros' GDS cells are empty.
 - No SDC times scan capture with ``scan_mode`` high.
 - The scan shift and four-state simulations are zero-delay, and the four-state

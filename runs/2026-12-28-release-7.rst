@@ -271,8 +271,8 @@ Every sign-off run wrote its figures with ``--record``, and
 The second sequence ended at 19:53 UTC with all of its 27 steps passed,
 the hand-off views of all four layouts (``make views`` and ``make views-eco``)
 and the standalone view SDCs' check and its faults among them. ``make
-drc-seeds``, the two further DRC draws on each ECO'd layout, was not run, so
-DRC covers the deck's sampled windows only (264 of the top's 1,320).
+drc-seeds``, the two further DRC draws on each ECO'd layout, was not part of
+that sequence; it ran afterwards on the same build folder (below).
 
 Read afterwards on the run's databases
 --------------------------------------
@@ -319,3 +319,10 @@ path that a register launches at +47.6 ps (``u_axil_regs.committed_program[26]``
 to ``u_program_transfer.pending_q``, the ``clk_reg`` to ``clk`` crossing), the
 worst from an input port at +1.6 ps (the path above) and the worst into an
 output port at +173.5 ps.
+
+``make drc-seeds THREADS=12`` on this run's build folder, from a clean clone
+of commit ``01ad4e9`` (the flow and sign-off configurations of ``861d4d5``):
+the ECO'd slice's draws with ``--seed 2`` and ``3`` (59 of 294 windows each,
+8 minutes each) and the ECO'd top's (264 of 1,320 windows each, 44 minutes
+each) found no violation; all four steps passed. How far the draws overlap
+has not been counted.

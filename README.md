@@ -158,7 +158,7 @@ SRAM rests on typical-only views and is an estimate.
 | Top die and channels | channels at most 10 um | 299.7 x 430.7 um, channels 9.6 um, spine 35.0 um with the slices abutting it | release-7, sign-off and `make channel-check` |
 | SLVT share | 32% of cells at most | slice 11.3%, top 7.1%, chip 10.2%, routed | release-7, `make slvt-check` |
 | Static IR drop | 3% per rail, 0.5% of it the slice's | slice 0.34% (VDD), 0.36% (VSS); top 2.26% (VDD), 2.36% (VSS); summed 2.60% and 2.72% | release-7, sign-off and `make ir-sum-check` |
-| Routing, DRC, LVS | clean | routing and LVS clean at both levels; DRC clean on the deck's sampled windows (the slice's 59 of 294, the top's 264 of 1,320), the other windows not checked | release-7 |
+| Routing, DRC, LVS | clean | routing and LVS clean at both levels; DRC clean on the deck's sampled windows (the slice's 59 of 294, the top's 264 of 1,320) and on two further draws of each ECO'd layout, the other windows not checked | release-7, sign-off and `make drc-seeds` |
 | Electrical limits | Liberty's | both pass; worst slew at SS 255.5 ps in the slice and 251.4 ps at the top, against 320 ps | release-7 |
 | Mutants caught | 85% of 30, 70% of 20 in control | slice 29 of 30 and 20 of 20; top 30 of 30 and 17 of 20 | release-7 |
 | Coverage | 90% of lines and branches | slice 100% and 100%, top 100% and 99.5% | release-7 |
@@ -398,8 +398,9 @@ run 7, and the ECO'd top of release run 7):
   1,061 registers (median 0.4 ps worse), and it passed after the ECO too.
 - DRC ran on the deck's sampled windows (264 of the top's 1,320, 59 of the
   slice's 294; sign-off's default), and on two further draws of each ECO'd
-  layout (run release-5); the windows outside those draws have not been
-  checked.
+  layout (`make drc-seeds` on release run 7's layouts), all clean; how far the
+  draws overlap has not been counted, and the windows outside them have not
+  been checked.
 - The top's final stage with its ECO round of 460 hold cells took 51.7
   minutes on 12 threads in release run 7, and a round of one net took 37
   minutes on 4 threads in release run 5 (the ECO'd top then), because the router's first pass visits every tile of the die however

@@ -403,24 +403,20 @@ run 7, and the ECO'd top of release run 7):
   been checked.
 - The top's final stage with its ECO round of 460 hold cells took 51.7
   minutes on 12 threads in release run 7, and a round of one net took 37
-  minutes on 4 threads in release run 5 (the ECO'd top then), because the router's first pass visits every tile of the die however
-  small the patch: its incremental
-  mode routes only the nets without wires but sets up every tile in pass 0, and
-  it has no option to bound that pass to a region (read in the router's source
-  and documentation). Its first session used to stop on a pin without access
-  (DRT-1231, `u_fifo3.next_q[47]/SE`) on every run from run 5's routed
-  database. The cause was the full route's wire of net2666, cut at a tile edge
-  15 nm short of the pin's first access point, so that the tile on the cut's
-  side held the pin without any access point. The round now routes again every
-  net whose wire is cut on one of its own pins (`pin_cut_nets`), and its first
-  session then completed (setup +15.5 ps, hold +6.8 ps, no marker; a trial in a
-  build folder of its own on run 5's database with views rewritten from slice
-  run 5, flow report only). The router can cut the new wire at the same place,
-  so the retry in `eco_attempts.sh` stays. A session that leaves markers is
-  followed by one on their nets (run top-eco-markers-1), which costs another
-  pass over the die. The round's incremental global
-  route ends congested (`-allow_congestion`); without that it stopped with
-  GRT-0232.
+  minutes on 4 threads in release run 5, because the router's first pass
+  visits every tile of the die however small the patch: its incremental mode
+  routes only the nets without wires but sets up every tile in pass 0, and it
+  has no option to bound that pass to a region (read in the router's source
+  and documentation). A full route can cut a wire at a tile edge short of a
+  pin's first access point, which leaves the pin without access in the
+  round's router session (DRT-1231); the round therefore routes again every
+  net whose wire is cut on one of its own pins (`pin_cut_nets`), and
+  `flow/common/eco_attempts.sh` runs another session, with that pin's net
+  rerouted too, when one stops on such a pin, since the new wire can be cut at
+  the same place. A session that leaves markers is followed by one on
+  their nets, which costs another pass over the die. The round's incremental
+  global route ends congested (`-allow_congestion`); without that it stopped
+  with GRT-0232.
 - Hold repair still adds cells (`make hold-cells-report`, on the delivered
   layouts). The slice of release run 6 has 2,392: 839 after the tree, 1,542
   at global route, where the margin is 15 ps, and 11 in the final stage's ECO
